@@ -155,23 +155,23 @@ Register map
 Addresses are byte addresses on the AXI4-Lite port. The block of port ``p`` starts at ``0x200 + 0x200 p``
 (``0x200``, ``0x400``, ``0x600``, ``0x800``).
 
-==============  ==========  ======  ==================================================================  ============
-address         name        access  fields                                                              reset
-==============  ==========  ======  ==================================================================  ============
-0x000           ID          R       31:0 identification, ``0x41454301``                                 0x41454301
-0x004           SOFT_RESET  RW      3:0 soft reset of port 0 to 3                                       0
-0x008           STATUS      R       3:0 ``port_ready`` of port 0 to 3                                   (live)
-base + 0x000    CTRL        RW      1:0 FAR_EN (window 0, 1); 6:4 ADAPT (near, far 0, far 1)            0
-base + 0x004    FAR0_DELAY  RW      11:0 delay of far window 0 in symbols                               1024
-base + 0x008    FAR1_DELAY  RW      11:0 delay of far window 1 in symbols                               1024
-base + 0x00C    LMS         RW      3:0 MU_SHIFT; 14:8 LMS_DELAY; 26:16 DEAD_ZONE                       MU_SHIFT 4
-base + 0x010    EC_SCALE    RW      3:0 EC_SHIFT                                                        0
-base + 0x014    TX_LEVEL_L  RW      9:0 code of level -3 (symbol 00); 25:16 code of level -1 (01)       128, 384
-base + 0x018    TX_LEVEL_H  RW      9:0 code of level +1 (symbol 11); 25:16 code of level +3 (10)       640, 896
-base + 0x01C    SAVE_CTRL   W       1 save, 2 restore, 4 clear PARITY_ERROR (reads as 0)                -
-base + 0x020    SAVE_STATUS R       0 BUSY; 1 SAVE_VALID; 2 PARITY_ERROR                                0
-base + 0x100    TAP k       RW      19:0 tap ``k`` (0 to 15 near, 16 to 31 far 0, 32 to 47 far 1)       0
-==============  ==========  ======  ==================================================================  ============
+==============  ===========  ======  ==================================================================  ============
+address         name         access  fields                                                              reset
+==============  ===========  ======  ==================================================================  ============
+0x000           ID           R       31:0 identification, ``0x41454301``                                 0x41454301
+0x004           SOFT_RESET   RW      3:0 soft reset of port 0 to 3                                       0
+0x008           STATUS       R       3:0 ``port_ready`` of port 0 to 3                                   (live)
+base + 0x000    CTRL         RW      1:0 FAR_EN (window 0, 1); 6:4 ADAPT (near, far 0, far 1)            0
+base + 0x004    FAR0_DELAY   RW      11:0 delay of far window 0 in symbols                               1024
+base + 0x008    FAR1_DELAY   RW      11:0 delay of far window 1 in symbols                               1024
+base + 0x00C    LMS          RW      3:0 MU_SHIFT; 14:8 LMS_DELAY; 26:16 DEAD_ZONE                       MU_SHIFT 4
+base + 0x010    EC_SCALE     RW      3:0 EC_SHIFT                                                        0
+base + 0x014    TX_LEVEL_L   RW      9:0 code of level -3 (symbol 00); 25:16 code of level -1 (01)       128, 384
+base + 0x018    TX_LEVEL_H   RW      9:0 code of level +1 (symbol 11); 25:16 code of level +3 (10)       640, 896
+base + 0x01C    SAVE_CTRL    W       1 save, 2 restore, 4 clear PARITY_ERROR (reads as 0)                -
+base + 0x020    SAVE_STATUS  R       0 BUSY; 1 SAVE_VALID; 2 PARITY_ERROR                                0
+base + 0x100    TAP k        RW      19:0 tap ``k`` (0 to 15 near, 16 to 31 far 0, 32 to 47 far 1)       0
+==============  ===========  ======  ==================================================================  ============
 
 Unlisted bits read as 0 and are ignored on write. A tap reads sign-extended to 32 bits.
 
@@ -224,7 +224,8 @@ that tap's LMS update as for a tap write. BUSY is cleared at core edge ``Q0 + 8(
 
 When ``port_ready`` falls during a save or restore, the operation stops at once, BUSY is cleared, and the remaining taps
 are neither read nor written. A stopped save leaves SAVE_VALID at 0. SAVE_VALID is also cleared by ``rst_n``, but not by
-the port's soft reset. PARITY_ERROR is sticky until a SAVE_CTRL write of 4 or ``rst_n``.
+the port's soft reset. PARITY_ERROR is sticky until a SAVE_CTRL write of 4 or ``rst_n``. BUSY, SAVE_VALID and PARITY_ERROR belong to the
+datapath side and are not changed by ``axi_rst_n``.
 
 Resets
 ------
@@ -250,7 +251,8 @@ counted in half edges. The partitions then run with the reset configuration (win
 off). The taps, the history and any save or restore in progress are not affected. A transaction in progress is dropped
 without a response, and a tap write already passed to the port may still be applied.
 
-``div_start`` is issued again only while ``rst_n`` is asserted.
+``rst_n`` must stay low for at least 8 core cycles after ``div_start`` has been sampled, so that every transfer
+register of the divided domains has loaded the reset. ``div_start`` is issued again only while ``rst_n`` is asserted.
 
 Scan
 ----

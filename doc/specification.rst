@@ -1,0 +1,490 @@
+Specification
+=============
+
+Alligator-EC is the transmit echo precanceller of a quad-port PAM4 Ethernet PHY that sends 4 GBd over up to 15 m of
+cable. For each port it maps four symbols per core cycle to transmit DAC codes, and it computes the echo replica that
+the hybrid's cancellation DAC subtracts. The replica comes from an FIR whose taps a sign-error LMS adapts to the receive
+residual. The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+One partition, ``aec_port``, is hardened once and placed four times (``u_port0`` to ``u_port3``) in the top level
+``aec_top``. The top also holds the 16 history banks, the 4 tap stores, the history packers and address logic, the tap
+savers and the AXI4-Lite registers. Ports, registers and their cycle timing are defined in Interface and are cited here
+by section.
+
+Function
+--------
+
+Each partition takes four symbols per core cycle on its ``sym`` pins. Each symbol is mapped to a 10-bit transmit code
+through the TX_LEVEL fields and, in parallel, enters the replica FIR. The replica of a symbol is the sum of three tap
+groups (Interface, Symbol and code ports):
+
+- the near window, 16 taps on the symbol itself and the 15 before it
+- far window 0 and far window 1, each ``FAR_TAPS`` taps on a span of older symbols at a programmable delay
+
+The far windows read their symbols from history banks in the top, since the line they cover (about 1 us) is far too long
+for registers. A window whose span is not yet valid, or that is disabled, contributes zero. The replica is shifted right
+by ``EC_SHIFT``, rounded and saturated to the 8-bit cancellation code.
+
+The taps adapt by sign-error LMS. Once per ``clk_quarter`` cycle each enabled group takes one step of a power of two
+(``MU_SHIFT``) times the level of the symbol that the tap saw, in the direction of the residual's sign. Residuals within
+the dead zone give no step. The residual must be compared with the symbols that caused it, so the regressor is delayed
+by a programmable number of symbols before it meets the sign (see Adaptation alignment).
+
+``FAR_TAPS`` is the one sizing parameter. It is a package constant (16 planned, 12 to 24 accepted) and is not overridden
+at instantiation. A port has ``16 + 2 * FAR_TAPS`` taps, 48 as planned and 64 at most, which the 64-word tap store
+holds. After the first synthesis ``FAR_TAPS`` is set to the value that brings the whole block nearest 110,000 placed
+cells.
+
+Limits
+~~~~~~
+
+These are the limits of the specification. Input and output delays are listed in Interface, Top-level ports.
+
+======================================================  ===========================================================
+quantity                                                limit
+======================================================  ===========================================================
+throughput, per port                                    4 symbols per core cycle, sustained
+symbol port to both code ports                          9 core cycles at most, equal for ``tx_code`` and ``ec_code``
+residual port to the first code using the updated tap   16 core cycles at most
+setup uncertainty                                       3% of the period of the capturing clock
+hold uncertainty                                        8 ps
+insertion delay from the ``clk_core`` port              590 ps to ``clk_core`` flops, 700 ps to divided-clock flops
+skew within a partition                                 80 ps per clock
+skew across the hierarchy and between two clocks        100 ps at flops that exchange data
+partition utilization and shape                         58%, width to height about 1.5
+routing layers                                          M1 to M6 in the partition, up to M7 in the top
+spacing between partitions                              12 um at most
+static IR drop                                          3% of the supply per rail, both levels together
+SLVT cells                                              25% of the cells at most, LVT free
+======================================================  ===========================================================
+
+Structure
+~~~~~~~~~
+
+The cell counts are plan estimates. The first synthesis replaces them.
+
+==========  ==============================  ==================================================================  =========
+level       unit                            function                                                            cells
+==========  ==============================  ==================================================================  =========
+aec_port    ``port_clocks``                 ``div_start`` capture, dividers, bypass muxes, clock gates, resets  150
+aec_port    ``port_config``                 register fields captured on ``clk_core``                            400
+aec_port    ``win_align`` (2)               pair register with bank select, shifter of ``FAR_TAPS + 3``         2 x 1,500
+                                            symbols at any of 32 offsets
+aec_port    ``fir_replica``                 4 lanes of 48 product selects, carry-save groups, trees, adders     12,000
+aec_port    ``lms``                         residual and sign, regressor line, tap registers with 3x            7,500
+                                            multiples, tap access
+aec_port    ``code_out``                    transmit level mapping, latency match, scale, round, saturate       1,500
+aec_top     ``clk_entry``, ``top_clocks``   scan clock mux, AXI divider, reset synchronizers                    100
+aec_top     ``axi_regs``                    AXI4-Lite slave and registers, on the top's ``clk_half``            4,000
+aec_top     ``hist_packer`` (4)             packs 4 symbols per cycle into 64-bit words                         4 x 500
+aec_top     ``hist_addr`` (4)               write pointer, pair reads, bank select, offset, valid               4 x 500
+aec_top     ``tap_saver`` (4)               save and restore through the tap port, on ``clk_core``              4 x 300
+==========  ==============================  ==================================================================  =========
+
+Four partitions of about 25,000 cells and about 10,000 cells of logic in the top make about 110,000 cells in all.
+
+Clocks
+------
+
+================  ==============================================  ========  ==========================================
+clock             source                                          period    used by
+================  ==============================================  ========  ==========================================
+``clk_core``      top port, from the transmit PLL                 1.0 ns    the datapath and the 20 SRAMs
+``clk_half``      divided by 2 in each partition and in the top   2.0 ns    residual capture, AXI4-Lite registers
+``clk_quarter``   divided by 4 in each partition                  4.0 ns    LMS tap registers and their 3x multiples
+``scan_clk``      top port                                        10 ns     all flops, in shift mode only
+================  ==============================================  ========  ==========================================
+
+The three functional clocks are synchronous, and their rising edges are aligned.
+
+Dividers and ``div_start``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level captures the ``div_start`` port in one ordinary ``clk_core`` flop, and its dividers load from that flop. The
+top passes ``div_start`` to the partitions unregistered, so the five capture flops (one in the top, one per partition)
+sample the same edge. The capture flop is clocked at the mean clock arrival like any other flop. A divider that sampled
+the pin itself would sit at the clock root, about 280 ps ahead of the mean arrival, and would fail the port-register
+timing of the sign-off. The first common rising edge of the divided clocks follows one core edge after the sampling edge
+(Interface, Conventions).
+
+The half divider is one toggle flop. The quarter divider is a two-flop Johnson counter that loads (1, 1) at the start
+and whose first flop is the clock, so ``clk_quarter`` is high for two core cycles from the first common edge and low for
+the next two. The dividers have no reset, so that no reset can move the phase of the divided clocks. Before the first
+``div_start`` their phase is arbitrary.
+
+Logic never reads the divider flops. A separate counter in the core domain, loaded from the same capture flop, gives the
+position of each core cycle within the half and quarter periods. Phase decisions in the logic (transfer registers,
+snapshot capture, the tap port) use this counter.
+
+Bypass muxes and generated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each divider output passes a clock mux wrapper on ``scan_mode`` and then a clock buffer wrapper. The mux selects the
+partition's ``clk_core`` pin in shift mode, which then carries ``scan_clk``. The generated clock is defined on the
+buffer output, not on the divider flop, so that its source covers the mux and the tree builder starts each tree at one
+cell.
+
+The ``clk_core`` branch of the partition passes through the same mux wrapper and a delay wrapper that matches the
+divider's clock-to-output. The three branches then leave the dividers together and share one latency target. Without the
+matched branch, the divided trees start 110 to 125 ps behind the core tree, which is more than the skew allowed between
+clocks that exchange data.
+
+The top's AXI divider has the same structure (capture flop, toggle flop, bypass mux, buffer). In shift mode the top's
+entry mux, a wrapped cell beside the ``clk_core`` port, selects ``scan_clk``, so ``scan_clk`` reaches all flops of both
+levels.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are wrapped ICG cells with their test enable on ``scan_en``. They are used in two places:
+
+- the tap registers of each group (near, far 0, far 1), closed while the group does not adapt
+- the core-domain datapath of a far window, closed while the window is disabled
+
+A group's gate opens for each tap write, from the tap port or a restore, through the edge that captures the write,
+whatever the group's ``ADAPT`` and ``FAR_EN`` bits. A gate's enable is forced on while its domain is in reset, so that
+the gated flops see the synchronous reset.
+
+A disabled far window does not rely on its gate for the function. Its products are forced to zero at the tree input by
+an enable on the ungated clock, and its gate closes only after the zeros have drained through the pipeline. When the
+window is enabled again, ``hist_addr`` reads the banks at once and the window's LMS group opens only after the pipeline
+has refilled with valid spans.
+
+Crossing rule
+~~~~~~~~~~~~~
+
+A register or clock gate on ``clk_half`` or ``clk_quarter`` may sample a ``clk_core`` signal only from a ``clk_core``
+register that does not change at a rising edge of that divided clock. Such a transfer register loads only at core edges
+that are not half or quarter edges, as the phase counter gives them.
+
+The rule is needed because of zero-delay simulation, in RTL and in the gate-level simulation of the sign-off. There the
+divided clock rises one delta cycle after ``clk_core``, so a divided-clock register sees the value that a core register
+took at the same edge. In silicon the divided clock arrives with the same latency and the register sees the old value.
+The rule keeps the two in agreement. Paths from the divided clocks to ``clk_core`` and from ``clk_half`` to
+``clk_quarter`` need no such care. Clocks gated by the ICG wrapper rise in the same delta as their source, so they
+behave like the ungated clock.
+
+All paths among ``clk_core``, ``clk_half`` and ``clk_quarter`` are timed in the functional mode. There is no false path,
+clock group or multicycle inside the design.
+
+Resets
+------
+
+Every reset is asserted and released through synchronizers of ordinary flops, so resets change only at clock edges. No
+flop has an asynchronous reset pin, because the kit has no scan flop with one, and because an asynchronous assertion
+would reach live logic at an arbitrary point of the cycle (a tap half updated, a bank half written). The edge timing of
+each reset is given in Interface, Resets.
+
+=================  ========================================  ========================================  ========================================
+reset              synchronized in                           clears                                    keeps
+=================  ========================================  ========================================  ========================================
+``rst_n``          core domain of each partition and of the  datapath of all four partitions, the      register fields, dividers, phase
+                   top                                       top's history, address and save logic,    counters
+                                                             SAVE_VALID, PARITY_ERROR
+``axi_rst_n``      the top's ``clk_half`` domain             AXI4-Lite slave, the register fields      taps, history, a save or restore in
+                                                                                                       progress
+soft reset of      core domain of partition ``p``, from      datapath of partition ``p``               dividers, the top's history of port
+port ``p``         ``cfg_soft_reset``                                                                  ``p``, SAVE_VALID
+=================  ========================================  ========================================  ========================================
+
+In a partition ``rst_n`` passes a synchronizer of two flops, and one register then forms
+``reset = !sync | soft``, which drives the synchronous resets of the core-domain datapath. The half and quarter domains
+of the partition have no synchronizers. They take their reset from core-domain transfer registers that
+follow the crossing rule. The top's core domain has a synchronizer for ``rst_n``, and the top's ``clk_half``
+domain has one for ``axi_rst_n``. In shift mode the synchronizer outputs are held inactive, so that shifting does not
+reset the design.
+
+Each partition drives ``port_ready`` from a register in its core domain. It is high only while the core, half and
+quarter domains are all out of reset and the soft reset is off. The AXI4-Lite side sees ``port_ready`` and the save
+status through transfer registers that load only at core edges that are not half edges.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- The AXI4-Lite slave raises no ready or valid signal while its reset is asserted.
+- A tap access, save or restore to a port whose ``port_ready`` is low is answered with SLVERR, and one that is running
+  when ``port_ready`` falls is stopped (Interface, Tap access, and Interface, Save and restore).
+- A tap request inside the partition is dropped when the datapath reset clears it.
+- Symbols and residuals are ignored while the datapath is in reset, and both code buses are 0.
+
+A save clears SAVE_VALID when it starts and sets it only after the last word, so a save that a reset stops leaves no set
+that a restore would accept.
+
+Verification applies each reset alone, during traffic, and makes an access in the first cycle after each reset ends.
+
+Modes and scan
+--------------
+
+=========  ===============  =============  =============================================================
+mode       ``scan_mode``    ``scan_en``    clocks defined
+=========  ===============  =============  =============================================================
+func       0                0              ``clk_core``, ``clk_half``, ``clk_quarter``
+shift      1                1              ``scan_clk`` alone (at the partition, on its ``clk_core`` pin)
+=========  ===============  =============  =============================================================
+
+Each mode has a constraint set at each level, and ``scan_mode`` and ``scan_en`` are held at their values by case
+analysis.
+
+The design is full scan. The kit's scan flops have only an inverted output, so the chains invert at each flop. Each
+partition has four chains and the top two (port numbering in Interface, Top-level ports). The chains are stitched by
+location after the first global placement and ordered by clock tree. A lockup latch is inserted where a chain passes
+from one clock tree to another. No chain ends on the first stage of a synchronizer. With about 5,000 scan flops per
+partition, a chain holds about 1,250 flops, and one load takes about 12.5 us at 100 MHz (plan estimate).
+
+Memories and history
+--------------------
+
+=============  ========================  =====  ===============  ====================================================
+macro          kit cell                  count  size (um)        use
+=============  ========================  =====  ===============  ====================================================
+history bank   ``fakeregfile_64x64``     16     8.36 x 28.0      1R1W, 64 words of 64 bits, 4 per port
+tap store      ``fakeram7_64x21``        4      5.51 x 11.2      1RW, 64 words of 21 bits, 1 per port
+=============  ========================  =====  ===============  ====================================================
+
+Both macros are instantiated through wrappers (``hist_bank``, ``tap_store``) that carry the project's own simulation
+models, since the kit's model of the 1R1W bank has other port names.
+
+History banks
+~~~~~~~~~~~~~
+
+A history word holds 32 symbols of 2 bits. The packer of a port collects four symbols per cycle and writes one 64-bit
+word every 8 cycles, to the even or the odd bank according to the word number, in both windows' copies at once. Each far
+window has a separate copy of 64 even and 64 odd words, which is 128 words or 4,096 symbols (1.02 us at 4 GBd). The word
+layout, the bank address and the write edge are given in Interface, Far windows and history.
+
+A window needs a span of ``FAR_TAPS + 3`` symbols per cycle, since its four lanes of ``FAR_TAPS`` taps overlap. Such a
+span can start anywhere in a word, so the window reads a pair of consecutive words ``W`` and ``W + 1`` in one cycle, one
+from its even bank and one from its odd bank. The pair register then holds 64 symbols, and the shifter selects the span
+at an offset of 0 to 31. The span fits the pair for ``FAR_TAPS`` up to 30. In steady state a window reads one pair every
+8 cycles. After a delay change, or when the window is enabled, it reads the needed pair at once.
+
+``hist_addr`` in the top is the only place that computes history addresses. For the span of each cycle it sends the
+load strobe, the bank select and the valid bit in the cycle of the read data, and the 5-bit offset one cycle later, when
+the pair register holds the data it applies to (Interface, Partition pins).
+
+Delay range
+~~~~~~~~~~~
+
+The range of the far-window delay ``D`` follows from the read and write timing. Word ``w`` is written at core edge
+``8w + 9``, and the pair for cycle ``c`` is read at edge ``c - 2``. The span of cycle ``c`` starts at symbol
+``s = 4c - D - F + 1`` (``F`` is ``FAR_TAPS``), which advances by 4 each cycle.
+
+The lower bound comes from the newest word. The pair ``(W, W + 1)`` is first read for the first cycle whose span starts
+in word ``W``, which is ``c = 8W + ceil((D + F - 1) / 4)``. Its second word is written at edge ``8W + 17`` and must be
+in the bank one edge before the read, so ``c - 2 >= 8W + 18``. This gives ``ceil((D + F - 1) / 4) >= 20``, or
+``D >= 78 - F``.
+
+The upper bound comes from the oldest word. The slot of word ``W`` is written again by word ``W + 128`` at edge
+``8W + 1033``. The latest read of ``W`` occurs when a delay change or an enable loads the pair ``(W, W + 1)`` while the
+span starts at the last symbol of ``W`` that its residue modulo 4 allows. That read must come at edge ``8W + 1032`` or
+earlier, which holds for all ``D + F <= 4109`` and fails for larger values.
+
+The resulting range is given in Interface, Far windows and history, and a delay write outside it is refused. Inside the
+range a read and a write of one bank address on one edge cannot occur, and the bank model asserts against it. Echo
+components at delays between the near window and the lower bound of the range are not covered by any tap.
+
+Valid bits and power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks power up with random contents and are not cleared. ``hist_addr`` counts the words written since the top's
+history left reset and sends a valid bit with each span. Until a window's span is valid its products are zero and its
+LMS group holds, so no random word reaches a tap or a code. Random start states are part of the gate-level simulation.
+
+Tap store
+~~~~~~~~~
+
+The tap store of a port saves the 48 taps for a fast wake. Each word holds a tap's 20 bits and an even parity bit. The
+store powers up random as well, so a restore is accepted only while SAVE_VALID shows a complete save since ``rst_n``. A
+restore reads and checks all 48 words before it writes any tap. If one word fails, PARITY_ERROR is set and no tap is
+written. The operation timing and its answers are given in Interface, Save and restore.
+
+Pipeline and latency
+--------------------
+
+Symbols sampled at core edge ``e`` pass six register stages:
+
+=====  =====================================================================  ==========
+stage  function                                                               loads at
+=====  =====================================================================  ==========
+1      input register                                                         ``e``
+2      product selects and first carry-save levels, registered as rows        ``e + 1``
+3      rest of the carry-save trees                                           ``e + 2``
+4      final adder                                                            ``e + 3``
+5      scale, round and saturate, transmit level mapping                      ``e + 4``
+6      code registers                                                         ``e + 5``
+=====  =====================================================================  ==========
+
+The six stages give the symbol latency of Interface, Symbol and code ports, which leaves three cycles of the nine
+allowed for closure. The transmit code is delayed to the same stage, so the two code buses stay equal.
+
+A residual sample taken at quarter edge ``E`` follows this path:
+
+=====================================================================  ==========
+step                                                                   loads at
+=====================================================================  ==========
+residual register, on ``clk_half``                                     ``E``
+sign and dead-zone test, tap update at the next quarter edge           ``E + 4``
+product rows of the new taps                                           ``E + 5``
+trees and final adder                                                  ``E + 7``
+scale, round and saturate                                              ``E + 8``
+code registers                                                         ``E + 9``
+=====================================================================  ==========
+
+The residual loop runs from the cycle in which the sample is driven (``E - 1``) to the cycle in which the first code
+that uses the new taps is seen (``E + 9``). This is the loop latency of Interface, Residual port and adaptation, six
+cycles inside the sixteen allowed.
+
+Widths
+~~~~~~
+
+A tap has 20 bits and a symbol level at most 3, so a product has 22 bits. With 48 taps the largest sum is ``48*3*2^19``,
+about 75.5 million, and with 64 taps about 100.7 million. Both stay below ``2^27``, so a 28-bit sum is exact. Stage 2
+registers carry-save rows of groups of about 12 taps instead of the 192 products of 22 bits. A group sum stays below
+``12*3*2^19``, which needs 26 bits, so 16 groups of two rows of 26 bits give about 830 flops instead of about 4,200. The
+same rows are the only wires that leave the product band toward the trees.
+
+Residual phase
+~~~~~~~~~~~~~~
+
+The partition samples the residual at every half edge, so two samples arrive in each quarter cycle. The LMS uses the
+sample taken at the half edge that coincides with a quarter edge. The other sample is not used and changes nothing. One
+residual register cannot serve both, because the quarter-rate LMS would see only one value of two.
+
+Adaptation alignment
+~~~~~~~~~~~~~~~~~~~~
+
+The sample taken at quarter edge ``E`` is compared with the regressor of symbol ``m = 4E - d``, where ``d`` is the
+programmed delay in symbols (Interface, Residual port and adaptation). The regressor of a symbol is what the product
+selects used for it: the 16 near symbols and the two far spans with their valid bits, for that symbol's lane.
+
+The regressor line holds eight snapshots, one taken per quarter period, and delays them by whole quarter periods. Each
+snapshot is captured in a programmable one of the four core cycles of the quarter period and from a programmable lane.
+The delay in symbols is therefore made of whole quarter periods (16 symbols), whole core cycles (4 symbols) and a lane
+(1 symbol), so it can be set in one-symbol steps over the full range. The snapshot registers are in the core domain,
+and the one that the quarter-domain LMS reads follows the crossing rule.
+
+Tap-to-product path
+~~~~~~~~~~~~~~~~~~~
+
+The tap registers and their 3x multiples are on ``clk_quarter``, and the product selects that read them are on
+``clk_core``. Between them there is one mux level per product and no arithmetic, because the multiples are registered
+beside the taps. Each tap fans out to four product selects, one per lane.
+
+This path is a timed 1 ns relation, and no multicycle is valid on it. Each core cycle brings four new symbols that must
+be multiplied by the taps held in that cycle, so the core edge right after a quarter edge already samples the new tap
+value. Of the 1,000 ps, 30 ps go to uncertainty and up to 80 ps to skew between the quarter and core trees, which leaves
+about 890 ps for the tap's clock-to-output, the fanout, the product select and the first carry-save levels. A copy of
+the taps in the core domain would not remove the relation, since the copy would load from the taps on the same pair of
+edges, and it would add about 2,000 flops.
+
+History read path
+~~~~~~~~~~~~~~~~~
+
+The history read is fixed at one core cycle, from the bank's read clock in the top to the pair register in the
+partition. Of the 1,000 ps, 30 ps go to uncertainty, 80 ps to skew across the hierarchy and about 240 ps to the bank's
+access of 218 ps with the 10% derate. That leaves about 650 ps for the route from the bank row to the partition's north
+pins, the bank select and the setup of the pair register (plan estimate).
+
+Timing constraints
+------------------
+
+The constraints stand per level and per mode, arranged by clock and interface. In the func mode all paths among
+``clk_core``, ``clk_half`` and ``clk_quarter`` are timed. The input and output delays are those of Interface, Top-level
+ports, against the mean clock arrival at the registers.
+
+The top sees each partition through its Liberty view, whose arcs refer to the partition's ``clk_core`` pin. The ``res``
+pins are captured inside by ``clk_half``, so the top constraints give them their real phase with a multicycle pair
+counted at the capture end, ``-setup -end 2`` and ``-hold -end 1`` in ``clk_core`` cycles. The pair restores the 2 ns
+setup relation of the half-rate capture and keeps the hold check at 0 ns. It relaxes nothing that the silicon sees, and
+the flat timing across the hierarchy confirms it. This is the only timing exception of the design.
+
+The partition's Liberty and LEF views are written one corner per session, from a constraint set without
+``set_driving_cell``.
+
+Clock tree
+----------
+
+``clk_core`` enters the top at the middle of its south edge, between ``u_port1`` and ``u_port2``, and an H-tree carries
+it to the ``clk_core`` pin at the middle of each partition's north edge. To the outer partitions this is about 70 um up
+and 168 um across, so the trunk is about 240 um long in each branch.
+
+=======================================================  =======  =======================================
+segment                                                  budget   limit
+=======================================================  =======  =======================================
+``clk_core`` port to each partition's clock pin          200 ps
+partition clock pin to the flops of all three clocks     340 ps
+total, to ``clk_core`` flops                             540 ps   590 ps
+total, to divided-clock flops                            540 ps   700 ps
+skew within a partition, each clock                      60 ps    80 ps
+skew between clocks and across the hierarchy             80 ps    100 ps
+=======================================================  =======  =======================================
+
+All three clocks of a partition share the 340 ps target, so the margins are 50 ps to the ``clk_core`` limit and 160 ps
+to the divided-clock limit, and 20 ps on each skew limit. The divider's clock-to-output and the bypass mux lie inside
+the 340 ps, both in the divided branches and, through the matched delay, in the core branch. The top's flops and the
+SRAM clock pins are balanced to the partitions' flop arrival, within the hierarchy skew. The SRAM clock pins are taken
+off the tree builder's macro tree and hung on the register tree, because it otherwise clocks them far ahead of the
+flops.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline of ``aec_port`` is derived from the planned cells. About 5,000 scan flops at 0.36 um2 and 20,000 other cells
+at 0.10 um2 take 3,800 um2. At 58% utilization this needs about 6,550 um2, and a width of 1.5 times the height gives
+about 100 x 66 um. The outline is recomputed from the first synthesis at 58% of the placed cells, to which the
+well-tap cells, the clock tree and repair later add 7 to 10 points.
+
+The codes (``tx_code``, ``ec_code``) are on the south edge and all other pins on the north edge. The north pins run west
+to east as ``hist1_*``, ``hist0_*``, ``sym``, ``res``, ``cfg_*`` and ``tap_*``, with ``clk_core`` at the middle of the
+edge and the dividers beside it. There are about 430 north pins, which use about a fifth of the 2,080 vertical M5 tracks
+of the 100 um edge.
+
+The aligners sit under their history pins. The product selects fill the middle, with the tap registers interleaved among
+them and the first carry-save levels beside them, and the trees and the code output stage lie toward the south edge. The
+192 products of 22 bits crossing one cut to the trees would take about 87% of the 4,860 vertical M3 and M5 tracks of
+the 100 um width, while the carry-save rows take about a fifth of that. Supply pins are on M6, and signals use M2 to M6.
+
+Top
+~~~
+
+From south to north the top holds:
+
+- a 4 um band for the code port buffers
+- the four partitions in a row, 12 um apart, with ``clk_core`` entering between ``u_port1`` and ``u_port2``
+- an 8 um channel
+- the bank row, 28 um high, in which each port's four banks and tap store stand directly behind its partition
+- a north band of about 16 um with the AXI4-Lite registers and the north pins (``sym_p*``, ``res_p*``, ``s_axi_*``,
+  resets, ``div_start``, scan)
+
+The width is 4 x 100 um of partitions and 3 x 12 um of gaps, 436 um, plus about 7 um at each side, which gives about 450
+um. The height is 4 + 66 + 8 + 28 + 16 um, about 122 um. In the bank row the banks are mirrored in pairs, so that two
+banks' pin edges face one vertical channel. A port's macros take about 39 um of its 100 um, and its packer, address
+logic and tap saver fill the space beside them. Signals use M2 to M7. These sizes follow the partition outline and are
+recomputed with it.
+
+Power
+-----
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over
+the whole die, a M5 grid over the banks' M4 supply stripes, and M6 to M7 vias at the kit's cut pitch. The chip feeds the
+top at points on its M7 straps.
+
+The static drop of 3% per rail (18.9 mV at 0.63 V) is split between the levels, because the drop inside a partition
+adds to the drop in the top that feeds its pins. The partition is allowed 1% (6.3 mV) from its M6 pins to its cells, and
+the top 2% (12.6 mV) from the feed points to the partition pins, the top's cells and the macros.
+
+Each history bank is assumed to take 3 mW and each tap store 1 mW, 52 mW for the 20 macros or about 83 mA at 0.63 V.
+These figures are assumptions of the plan, and the static IR analysis uses them for the macros. The power of the logic
+is taken from the activity of the sustained workload run of the testbench.
+
+LVT is the main flavour for flops, logic and clock buffers. SLVT is used only by timing repair, for at most 25% of the
+cells.
+
+SRAM views
+----------
+
+Both macros have a Liberty view at the typical corner only. Timing at the SS and FF corners uses that view with a 10%
+derate on the macro arcs. Each figure that rests on it (the history read path, the tap store paths, the clock arrival
+at the SRAM pins and the macro power) is an estimate and is marked as such in the results.
