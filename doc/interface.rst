@@ -90,7 +90,7 @@ where ``sat8`` clamps to -128 .. 127 and ``y`` is the replica of symbol ``n = 4e
 
     ``y[n] = sum(k=0..15) h[k] x[n-k] + sum(w=0,1) a_w sum(k=0..F-1) v_w[k] x[n - D_w - k]``
 
-``F`` is ``FAR_TAPS`` (16), ``h`` are the near taps, ``v_w`` the taps of far window ``w``, and ``D_w`` its delay in
+``F`` is ``FAR_TAPS`` (12), ``h`` are the near taps, ``v_w`` the taps of far window ``w``, and ``D_w`` its delay in
 symbols. The taps are the values that the tap registers hold in cycle ``e``. ``a_w`` is 1 when window ``w``'s span is
 valid for cycle ``e`` (see Far windows), else 0. ``y`` is exact in 28 bits. ``TX_LEVEL`` and ``EC_SHIFT`` are taken as
 the partition holds them in cycle ``e + 3``. A register write at half edge ``H`` is held by the partition from cycle
@@ -117,8 +117,9 @@ valid bit. Each tap of an updated group becomes
 where ``x`` is the tap's regressor level and ``sat20`` clamps to -2^19 .. 2^19 - 1. A group is updated at quarter edge
 ``Q`` when its ``ADAPT`` bit is set and, for a far group, ``FAR_EN`` of its window is set and the regressor's span was
 valid. ``ADAPT``, ``FAR_EN`` and ``MU_SHIFT`` written at half edge ``H`` apply from the first quarter edge at or after
-``H + 4``. ``LMS_DELAY`` may be changed only while every ``ADAPT`` bit is 0: the nine updates that follow a change made
-while adapting use an unspecified mix of old and new alignment.
+``H + 4``. ``LMS_DELAY`` may be changed only while every ``ADAPT`` bit is 0, and ``ADAPT`` must then stay 0 for 36 core cycles,
+because the snapshots already in the regressor delay line were taken with the old alignment. Updates made earlier use an
+unspecified mix of old and new alignment.
 
 A residual sample that changes the taps first changes a code 10 cycles after the cycle in which it was driven: taps
 update at ``E + 4``, and the codes of the symbols sampled at ``E + 4`` appear at ``E + 9``. A sample taken at a half edge
@@ -145,7 +146,8 @@ zero from cycle ``H + 5`` on.
 The delay range follows from the read timing. A pair of words is read at core edge ``c - 2`` for the first cycle ``c``
 that needs it, and the second word of the pair must have been written at least one edge earlier, which gives
 ``D >= 78 - F``. The oldest word must be read before its slot is written again, 128 words later, which gives
-``D + F <= 4109``. With ``F = 16`` the range is 62 to 4093 symbols (0.016 to 1.023 us). A delay write outside the range is
+``D + F <= 4109``. With ``F = 12`` the range is 66 to 4095 symbols (0.017 to 1.024 us), so the 12-bit field sets
+the ceiling. A delay write outside the range is
 answered with SLVERR and the old delay is kept. A read and a write of one bank address on one edge cannot occur inside
 the range; the bank model asserts against it.
 
@@ -170,7 +172,7 @@ base + 0x014    TX_LEVEL_L   RW      9:0 code of level -3 (symbol 00); 25:16 cod
 base + 0x018    TX_LEVEL_H   RW      9:0 code of level +1 (symbol 11); 25:16 code of level +3 (10)       640, 896
 base + 0x01C    SAVE_CTRL    W       1 save, 2 restore, 4 clear PARITY_ERROR (reads as 0)                -
 base + 0x020    SAVE_STATUS  R       0 BUSY; 1 SAVE_VALID; 2 PARITY_ERROR                                0
-base + 0x100    TAP k        RW      19:0 tap ``k`` (0 to 15 near, 16 to 31 far 0, 32 to 47 far 1)       0
+base + 0x100    TAP k        RW      19:0 tap ``k`` (0 to 15 near, 16 to 27 far 0, 28 to 39 far 1)       0
 ==============  ===========  ======  ==================================================================  ============
 
 Unlisted bits read as 0 and are ignored on write. A tap reads sign-extended to 32 bits.
@@ -188,8 +190,8 @@ until taken. The slave is idle again from the half edge at which the response is
 Outcomes, each answered with SLVERR and with no change made:
 
 - an address outside the map, a write to ID or STATUS or SAVE_STATUS, or a write whose ``WSTRB`` is not ``1111``;
-- a FAR0_DELAY or FAR1_DELAY value outside 62 to 4093 (with ``F = 16``);
-- a tap index of ``TAPS`` (48) or more;
+- a FAR0_DELAY or FAR1_DELAY value below 66 (``78 - F``) or above ``4109 - F`` where that is below 4095;
+- a tap index of ``TAPS`` (40) or more;
 - a tap access or a save or restore while the port is not ready or its save or restore is busy;
 - a SAVE_CTRL value other than 1, 2 or 4, and a restore while SAVE_VALID is 0.
 
@@ -209,7 +211,7 @@ A tap write is applied whatever the group's ``ADAPT`` and ``FAR_EN`` bits, since
 Save and restore
 ----------------
 
-Each port's tap store holds 48 words of 21 bits: the tap's 20 bits and an even parity bit (the 21 bits XOR to 0). A save
+Each port's tap store holds ``TAPS`` (40) words of 21 bits in its 64-word macro: the tap's 20 bits and an even parity bit (the 21 bits XOR to 0). A save
 or restore is started by a SAVE_CTRL write with handshake ``H``, and BUSY is set from core edge ``H + 1``.
 
 A save clears SAVE_VALID at ``H + 1`` and reads the taps in order through the port, one per quarter cycle: tap ``k`` is
@@ -217,7 +219,7 @@ read at quarter edge ``Q0 + 4k``, where ``Q0`` is the first quarter edge at or a
 edge is stored. Adaptation goes on during a save, so the stored set is not taken at one instant; adaptation should be off
 when a consistent set is wanted. SAVE_VALID is set and BUSY cleared at core edge ``Q0 + 4(TAPS - 1) + 3``.
 
-A restore first reads all 48 words and checks their parity, without writing a tap. If any word fails, PARITY_ERROR is set
+A restore first reads all ``TAPS`` words and checks their parity, without writing a tap. If any word fails, PARITY_ERROR is set
 and BUSY cleared at core edge ``H + TAPS + 3``, and no tap is written. Otherwise it writes the taps in order, tap ``k``
 at quarter edge ``Q0 + 8k``, where ``Q0`` is the first quarter edge at or after ``H + TAPS + 7``, each write replacing
 that tap's LMS update as for a tap write. BUSY is cleared at core edge ``Q0 + 8(TAPS - 1) + 2``.

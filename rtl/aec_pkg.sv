@@ -1,7 +1,7 @@
 package aec_pkg;
 
   // sizing
-  localparam int FAR_TAPS = 16;
+  localparam int FAR_TAPS = 12;
   localparam int NEAR_TAPS = 16;
   localparam int TAPS = NEAR_TAPS + 2 * FAR_TAPS;
   localparam int LANES = 4;
