@@ -1,0 +1,113 @@
+include tools/tools.mk
+
+PORT := aec_port
+TOP := aec_top
+
+PORT_DIR := build/$(PORT)
+TOP_DIR := build/$(TOP)
+
+PORT_LIST := rtl/port/files.f
+TOP_LIST := rtl/top/files.f
+PORT_RTL := rtl/aec_pkg.sv $(wildcard rtl/port/*.sv rtl/cells/*.sv)
+TOP_RTL := $(PORT_RTL) $(wildcard rtl/top/*.sv)
+
+# functional mode constraints
+PORT_SDC := constraints/$(PORT).func.sdc
+TOP_SDC := constraints/$(TOP).func.sdc
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+
+FLOW_COMMON := flow/kit.tcl flow/common.tcl
+
+all: place-port place-top
+
+# partition
+synth-port: $(PORT_DIR)/synth.v
+floorplan-port: $(PORT_DIR)/floorplan.odb
+scan-port: $(PORT_DIR)/scan.odb
+place-port: $(PORT_DIR)/place.odb
+abstract-port: $(PORT_DIR)/$(PORT).lef
+
+$(PORT_DIR)/synth.v: $(PORT_LIST) $(PORT_RTL) $(PORT_SDC) tools/synth.tcl flow/kit.tcl
+	$(call synthesize,$(PORT),$(PORT_DIR),$(PORT_LIST),,$(PORT_SDC))
+
+$(PORT_DIR)/floorplan.odb: $(PORT_DIR)/synth.v $(FLOW_COMMON) $(addprefix flow/$(PORT)/,setup.tcl floorplan.tcl pdn.tcl)
+	$(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/floorplan.tcl,$(PORT_SDC),floorplan)
+
+$(PORT_DIR)/scan.odb: $(PORT_DIR)/floorplan.odb flow/scan.tcl
+	$(call layout,$(PORT),$(PORT_DIR),flow/scan.tcl,$(PORT_SDC),scan)
+
+$(PORT_DIR)/place.def: $(PORT_DIR)/place.odb
+
+$(PORT_DIR)/place.odb: $(PORT_DIR)/scan.odb $(PORT_SDC) flow/$(PORT)/place.tcl
+	$(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/place.tcl,$(PORT_SDC),place)
+	grep -E '^(tns|wns|worst slack)' $(PORT_DIR)/place.log
+	grep -E '^(M3|M5) +[0-9]+ +[0-9]+ +[0-9.]+%' $(PORT_DIR)/place.log
+
+$(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/place.odb flow/$(PORT)/abstract.tcl
+	$(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract)
+
+equivalence-port: $(PORT_DIR)/place.odb
+	$(call equivalence,$(PORT),$(PORT_DIR),$(PORT_LIST),$(PORT_DIR)/place.v)
+
+# top, on the placed partition's abstract
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/synth.v: $(TOP_LIST) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl
+	$(call synthesize,$(TOP),$(TOP_DIR),$(PORT_LIST) $(TOP_LIST),$(PORT),$(TOP_SDC))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PORT_DIR)/$(PORT).lef $(FLOW_COMMON) $(addprefix flow/$(TOP)/,setup.tcl floorplan.tcl pdn.tcl)
+	$(call layout,$(TOP),$(TOP_DIR),flow/$(TOP)/floorplan.tcl,$(TOP_SDC),floorplan)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb flow/scan.tcl
+	$(call layout,$(TOP),$(TOP_DIR),flow/scan.tcl,$(TOP_SDC),scan)
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb $(TOP_SDC) flow/$(TOP)/place.tcl
+	$(call layout,$(TOP),$(TOP_DIR),flow/$(TOP)/place.tcl,$(TOP_SDC),place)
+	grep -E '^(tns|wns|worst slack)' $(TOP_DIR)/place.log
+
+# floorplan and scan targets of the placed levels
+floorplan-check: $(PORT_DIR)/place.odb
+	$(call layout,$(PORT),$(PORT_DIR),scripts/floorplan_check.tcl,,check)
+	tail -3 $(PORT_DIR)/check.log
+
+floorplan-check-top: $(TOP_DIR)/place.odb
+	$(call layout,$(TOP),$(TOP_DIR),scripts/floorplan_check.tcl,,check)
+	tail -3 $(TOP_DIR)/check.log
+
+# the check must refuse a bad placement
+floorplan-check-case:
+	mkdir -p $(PORT_DIR)/case
+	! BLOCK=$(PORT) BUILD_DIR=$(PORT_DIR)/case DEF=tests/cases/floorplan_bad.def THREADS=1 \
+	  $(PNR) -no_splash -exit scripts/floorplan_check.tcl > $(PORT_DIR)/case/floorplan_bad.log 2>&1
+	grep -E '^fail' $(PORT_DIR)/case/floorplan_bad.log
+
+# continuous integration
+ci-flow: place-port equivalence-port floorplan-check floorplan-check-case
+
+# constraints and taps of both levels before routing
+early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
+	signoff run signoff/$(PORT).toml --early $(PORT_DIR)/place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def
+
+ci: tools-present
+	signoff run signoff/$(PORT).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+clean-port:
+	rm -rf $(PORT_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+.PHONY: all synth-port floorplan-port scan-port place-port abstract-port equivalence-port \
+  synth-top floorplan-top place-top floorplan-check floorplan-check-top floorplan-check-case \
+  ci-flow early ci clean-port clean-top
+.DELETE_ON_ERROR:

@@ -1,0 +1,49 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# slow corner, lvt ahead of slvt so that flops and clock buffers stay lvt
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+
+# memories
+set macro_names {fakeregfile_64x64 fakeram7_64x21}
+set macro_lefs [lmap name $macro_names { string cat $platform/lef/$name.lef }]
+set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
+
+# cells kept out of synthesis and repair
+# DFFHQx4 and the set/reset flop have no scan twin, and scan flops come in by swap after the floorplan.
+# Flops stay lvt, slvt is for logic only.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+  DFF*_ASAP7_75t_SL
+  SDF* ICG*
+}
+
+# plain flop to scan flop, by drive
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
