@@ -1,0 +1,23 @@
+{
+  "top": "aec_port",
+  "files": ["rtl/aec_pkg.sv", "rtl/cells/*.sv", "rtl/port/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": null,
+  "bench": {
+    "top": "aec_tb",
+    "files": ["rtl/top/*.sv", "model/aec_model_pkg.sv", "tb/aec_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_soft", "+test=reset_axi", "+test=far",
+                 "+test=save", "+test=parity", "+test=first", "+test=regs"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/aec_model_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeram7_64x21"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/aec_port.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,25 @@
+{
+  "top": "aec_top",
+  "files": ["rtl/aec_pkg.sv", "rtl/cells/*.sv", "rtl/port/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "aec_tb",
+    "files": ["model/aec_model_pkg.sv", "tb/aec_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_soft", "+test=reset_axi", "+test=far",
+                 "+test=save", "+test=parity", "+test=first", "+test=regs"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/aec_model_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeram7_64x21", "aec_port"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/aec_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
