@@ -45,8 +45,11 @@ $(PORT_DIR)/place.odb: $(PORT_DIR)/scan.odb $(PORT_SDC) flow/$(PORT)/place.tcl
 	grep -E '^(tns|wns|worst slack)' $(PORT_DIR)/place.log
 	grep -E '^(M3|M5) +[0-9]+ +[0-9]+ +[0-9.]+%' $(PORT_DIR)/place.log
 
+# one corner a session
 $(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/place.odb flow/$(PORT)/abstract.tcl
-	$(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract)
+	CORNER=SS $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
+	CORNER=TT $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_typical)
+	CORNER=FF $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
 
 equivalence-port: $(PORT_DIR)/place.odb
 	$(call equivalence,$(PORT),$(PORT_DIR),$(PORT_LIST),$(PORT_DIR)/place.v)

@@ -7,7 +7,9 @@ set build_dir $::env(BUILD_DIR)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+set corner SS
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
+foreach lib [corner_libs $corner] { read_liberty $lib }
 foreach lib $macro_libs { read_liberty $lib }
 set_dont_use $dont_use
 

@@ -6,16 +6,21 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
-# slow corner, lvt ahead of slvt so that flops and clock buffers stay lvt
-set slow_libs {}
-foreach vt {LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# liberty of one corner (SS, TT or FF), lvt ahead of slvt so that flops and clock buffers stay lvt
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  return $libs
 }
+
+set slow_libs [corner_libs SS]
 
 # memories
 set macro_names {fakeregfile_64x64 fakeram7_64x21}
