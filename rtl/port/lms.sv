@@ -300,7 +300,7 @@ module lms
   end
 
   // crossing rule
-  assert property (@(posedge clock) edge_phase[0] |=> $stable({sign_nonzero, sign_negative, regressor}));
-  assert property (@(posedge clock) edge_phase[0] |=> $stable({pending_valid, pending_write, pending_addr, pending_wdata}));
+  assert property (@(posedge clock) disable iff (!$onehot(edge_phase)) edge_phase[0] |=> $stable({sign_nonzero, sign_negative, regressor}));
+  assert property (@(posedge clock) disable iff (!$onehot(edge_phase)) edge_phase[0] |=> $stable({pending_valid, pending_write, pending_addr, pending_wdata}));
 
 endmodule

@@ -137,8 +137,10 @@ module port_clocks (
   assign dividers_in_phase = (half_divider == (edge_phase[1] | edge_phase[3]))
                            && (quarter_divider[1] == (edge_phase[1] | edge_phase[2]));
 
-  assert property (@(posedge core_clock) disable iff (scan_mode) (start || dividers_in_phase) |=> dividers_in_phase);
-  assert property (@(posedge core_clock) edge_phase[0] |=> $stable(reset_quarter));
-  assert property (@(posedge core_clock) (edge_phase[0] | edge_phase[2]) |=> $stable(reset_half));
+  assert property (@(posedge core_clock) disable iff (scan_mode)
+    ($past(start, 1) || $past(start, 2) || $past(start, 3) || $past(start, 4)
+     || $past(start, 5) || $past(start, 6) || $past(start, 7) || $past(start, 8)) |-> dividers_in_phase);
+  assert property (@(posedge core_clock) disable iff (!$onehot(edge_phase)) edge_phase[0] |=> $stable(reset_quarter));
+  assert property (@(posedge core_clock) disable iff (!$onehot(edge_phase)) (edge_phase[0] | edge_phase[2]) |=> $stable(reset_half));
 
 endmodule

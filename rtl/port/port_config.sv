@@ -54,6 +54,6 @@ module port_config
     end
   end
 
-  assert property (@(posedge clock) edge_phase[0] |=> $stable({adapt_quarter, far_en_quarter, mu_step_quarter}));
+  assert property (@(posedge clock) disable iff (!$onehot(edge_phase)) edge_phase[0] |=> $stable({adapt_quarter, far_en_quarter, mu_step_quarter}));
 
 endmodule

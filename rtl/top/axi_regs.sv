@@ -131,7 +131,7 @@ module axi_regs
     end
   end
 
-  assign write_delay_ok = (s_axi_wdata >= 32'(FAR_DELAY_MIN)) & (s_axi_wdata <= 32'(FAR_DELAY_MAX));
+  assign write_delay_ok = (s_axi_wdata[DELAY_W-1:0] >= DELAY_W'(FAR_DELAY_MIN)) & (s_axi_wdata[DELAY_W-1:0] <= DELAY_W'(FAR_DELAY_MAX));
   assign write_port_free = view_ready[write_port] & ~view_busy[write_port];
   assign write_save = write_local & (write_offset == REG_SAVE_CTRL) & (s_axi_wdata == 32'd1);
   assign write_restore = write_local & (write_offset == REG_SAVE_CTRL) & (s_axi_wdata == 32'd2);

@@ -1,0 +1,2 @@
+model/aec_model_pkg.sv
+tb/aec_tb.sv
