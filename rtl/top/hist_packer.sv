@@ -30,9 +30,9 @@ module hist_packer
     end
   end
 
-  // word assembly
+  // word assembly, oldest symbols end in the low byte
   always_ff @(posedge clock) begin
-    write_data[8 * slot +: 8] <= symbols_q;
+    write_data <= {symbols_q, write_data[WORD_W-1:8]};
   end
 
   // slot holds 7 in the last reset cycle, which must not close a word
