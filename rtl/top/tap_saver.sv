@@ -198,9 +198,14 @@ module tap_saver
     end
   end
 
+  // the parity bit is formed after the register, so the partition's output reaches a flop directly
+  logic [TAP_W-1:0] saved_tap;
+
   always_ff @(posedge clock) begin
-    store_write_data <= {^tap_rdata, tap_rdata};
+    saved_tap <= tap_rdata;
   end
+
+  assign store_write_data = {^saved_tap, saved_tap};
 
   // parity pass
   always_ff @(posedge clock) begin
