@@ -70,7 +70,9 @@ set_output_delay {*}$half_arrival -max 800 $axi_outputs
 set_output_delay {*}$half_arrival -min 0 $axi_outputs
 
 # divider start
-set_input_delay {*}$core_arrival -max 450 [get_ports div_start]
+# The chip launches the start pulse from its clock controller beside the clock entry, so 250 ps of the cycle are
+# given outside and the rest carries the pulse to the five capture flops across the top.
+set_input_delay {*}$core_arrival -max 250 [get_ports div_start]
 set_input_delay {*}$core_arrival -min 0 [get_ports div_start]
 
 # scan chains

@@ -38,7 +38,12 @@ lib = { slow = "$port_views/aec_port_slow.lib", typical = "$port_views/aec_port_
 
 # ports the specification leaves to the implementation
 [[timing.port]]
-name = ["div_start", "scan_in"]
+name = ["div_start"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 

@@ -10,6 +10,10 @@ check_macros
 check_supplies
 
 global_placement -timing_driven -density $place_density
+
+# slew, capacitance and fanout before legalization
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 

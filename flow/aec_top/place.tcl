@@ -43,6 +43,10 @@ foreach index {0 1 2 3} {
 }
 
 global_placement -timing_driven -density $place_density
+
+# slew, capacitance and fanout before legalization
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
