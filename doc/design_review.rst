@@ -16,7 +16,7 @@ Plan review
      - sev
      - failing case
      - fix
-     - covered by
+     - test or run
    * - R1
      - S
      - The banks and the tap store power up random. A window enabled at a large delay just after reset reads words that
@@ -25,8 +25,7 @@ Plan review
      - The history address logic counts words written since reset and sends a valid bit with each span. An invalid
        span gives zero products and holds its LMS group. A restore is refused until a complete save since ``rst_n``,
        and a parity error sets a sticky bit with no tap written.
-     - Gate-level simulation from all-ones and random start states, with both windows on in the first cycle after
-       reset at the smallest and largest delay and a restore as the first request, codes checked from the first code.
+     - ``+test=first``, on the RTL and in the gate-level simulation from all-ones and random start states.
    * - R2
      - S
      - The top's AXI divider had no scan bypass. In shift mode the AXI registers were clocked by the divider output,
@@ -39,37 +38,35 @@ Plan review
        register held an old pair for up to 7 cycles and the LMS adapted on it.
      - Products are forced to zero at the tree input by an enable on the ungated clock, and the gate closes after the
        zeros have drained. On enable the banks are read at once and the LMS group opens after the refill.
-     - A run that disables and re-enables each window during traffic, checked against the model in each cycle.
+     - ``+test=far`` (windows turned off and on while adapting).
    * - R4
      - S
      - Tap writes were answered OKAY while ``rst_n`` or the soft reset held the port, and the synchronous reset then
        overwrote them. A restore started as the soft reset ended lost its first writes.
      - Each partition drives ``port_ready``. A tap access, save or restore to a port that is not ready is answered
        with SLVERR.
-     - ``rst_n`` alone and the soft reset alone during traffic, with a tap access and a restore in each cycle from
-       assertion to 16 cycles after release, and an access in the first cycle after each reset ends.
+     - ``+test=reset_core``, ``+test=reset_soft`` and ``+test=reset_read``.
    * - R5
      - S
      - The shifter offset was sent with the read data, but it applies to the pair register one cycle later. At a delay
        of 100 the group before each reload was shifted by 28 symbols and the others by 4.
      - Load, bank select and valid come in the cycle of the read data, and the offset one cycle later.
-     - One nonzero far tap with adaptation off, codes against the model across three word boundaries for delays of 0,
-       3 and 31 modulo 32.
+     - ``+test=far`` (one nonzero far tap at delays of 0, 3 and 31 modulo 32).
    * - R6
      - S
      - The dividers sampled ``div_start`` at the clock root, about 280 ps before the mean arrival, which fails the
        port-register timing of the sign-off (30 ps in ASAP7) in each instance.
      - Each level captures ``div_start`` in one ordinary ``clk_core`` flop at the mean arrival, and the dividers load
        from it.
-     - Sign-off timing at both levels and corners. A testbench assertion that the dividers keep one phase after
-       ``div_start``.
+     - Sign-off timing at both levels and corners, and the divider-phase assertion of the testbench in every run.
    * - R7
      - S
      - At 0.11 um2 per cell the partition could not hold its flops. 4,224 product flops, 960 tap bits and 1,056 bits of
        multiples alone took 83% of the 2,750 um2 of an 84 x 56 um outline.
      - Stage 2 registers carry-save rows, not products. The estimate counts 5,000 scan flops and 3,800 um2, which gives
        about 100 x 66 um for the partition and 450 x 122 um for the top, resized after the first synthesis.
-     - Area of the first synthesis, and the floorplan check of placed utilization in CI.
+     - The first synthesis, from which the outline was resized (Specification, Floorplan), and the floorplan check
+       of placed utilization in CI.
    * - R8
      - S
      - Separate tree budgets for core and divided flops, with 60 ps of skew each, let a quarter-rate tap launch 110 ps
@@ -82,13 +79,13 @@ Plan review
      - S
      - 192 products of 22 bits crossing one 84 um cut to the trees needed 103% of the vertical M3 and M5 tracks.
      - Carry-save groups of about 12 taps stay in the product band, so about 830 bits cross.
-     - Global route of the CI placement with no overflow on M3 and M5.
+     - Global route of the partition placement in CI, which shows no overflow on M3 and M5.
    * - R10
      - M
      - One half-rate residual register fed the quarter-rate LMS, so every second sample was overwritten unseen and the
        stated worst-case loop could not occur.
      - The LMS uses the sample taken at the half edge that coincides with a quarter edge, and the other is not used.
-     - Lone residuals in both phases, with a code change at the stated cycle for the used phase and none for the other.
+     - ``+test=workload`` (lone residuals in both ``clk_half`` phases).
    * - R11
      - M
      - The multicycle on the top's ``res`` pins, written with a hold count alone, was counted on the launch clock and
@@ -100,14 +97,14 @@ Plan review
      - The 12-bit delay field accepted values outside the usable range. A delay of 16 read the slot written a whole
        history earlier, and near the lower bound a read and a write met on one address at one edge, both answered OKAY.
      - The specification derives the range. A write outside it is answered with SLVERR and keeps the old value.
-     - Writes of 0, the lower bound minus one, the lower bound, the upper bound and 4095 during traffic, and an
-       assertion in the bank model against a read and a write of one address at one edge.
+     - ``+test=far`` (delay writes of 0, the lower bound minus one, the lower bound, the upper bound and 4095),
+       and the bank model assertion in every run.
    * - R13
      - M
      - The throughput figure did not say per port, so a testbench summing the ports read 16, and still 4 with three
        ports stalled.
      - The figure is the lowest of the four ports' sustained rates.
-     - The sustained workload run prints it, and the goal check of the sign-off reads it.
+     - ``+test=workload`` prints it, and the goal check of the sign-off reads it.
 
 Three proposals were not taken up. The locked cell counts stay at twice the planned sizes, because synthesis settings
 alone move the count by half, and the README compares the synthesized counts with the plan. Skew has no limit in the sign-off
@@ -126,41 +123,41 @@ Second review of the plan
      - sev
      - failing case
      - fix
-     - covered by
+     - test or run
    * - V1
      - S
      - The regressor delay moved in steps of 16 symbols, one quarter period. With an echo latency that is not a multiple
        of 16 the LMS correlated the residual with the wrong symbols and did not converge.
      - Each snapshot is captured in a programmable one of the four core cycles of the quarter period and from a
        programmable lane, which gives one-symbol steps from 1 to 128.
-     - The sustained workload run with an echo latency that is not a multiple of 16, and the lone-residual run.
+     - ``+test=workload``, whose loop delay of 24 symbols is not a multiple of 16.
    * - V2
      - S
      - Resets were asserted asynchronously, so an assertion could reach live logic in the middle of a cycle and leave a
        tap or a bank word half written.
      - Synchronizers of ordinary flops for assertion and release in each domain, a registered ``port_ready``, and
        status seen by the AXI side through transfer registers.
-     - The reset runs, and the crossing check of the sign-off.
+     - ``+test=reset_core``, ``+test=reset_soft`` and ``+test=reset_axi``, and the crossing check of the sign-off.
    * - V3
      - S
      - The number of cycles from ``div_start`` to the first divided edge was not defined, so the chip could not align
        the divided clocks of its PCS, receive DSP and AXI master with those of the block.
      - The first common edge is one core edge after the sampling edge, and all five capture flops are fed from the
        unregistered port.
-     - The divider-phase assertion of the testbench, and the sign-off timing of ``div_start``.
+     - The divider-phase assertion of the testbench in every run, and the sign-off timing of ``div_start``.
    * - V4
      - S
      - A soft reset during a save left a partly written set that a later restore accepted.
      - SAVE_VALID is cleared at the start of a save and set after the last word. A save, restore or tap access that is
        running when ``port_ready`` falls is stopped. A tap access is then answered with SLVERR, and a save leaves
        SAVE_VALID at 0.
-     - The reset runs.
+     - ``+test=reset_soft`` and ``+test=reset_core`` (saves stopped by each reset), and ``+test=reset_read``.
    * - V5
      - S
      - The tap clock gates stayed closed for groups that were disabled or not adapting, so restores and register writes
        to those taps were lost.
      - A group's gate opens for each tap write through the edge that captures it.
-     - A restore with far window 1 disabled and adaptation off.
+     - ``+test=save`` (a restore with far window 1 off and adaptation off).
 
 Findings of the design work
 ---------------------------
@@ -173,7 +170,7 @@ Findings of the design work
      - sev
      - failing case
      - fix
-     - covered by
+     - test or run
    * - D1
      - S
      - In zero-delay simulation the divided clocks rise one delta after ``clk_core``, so a divided-clock register that
@@ -181,4 +178,10 @@ Findings of the design work
        gate-level simulation would then disagree with the silicon by one core cycle.
      - The crossing rule (Specification, Crossing rule). A divided-clock register samples only core registers that do
        not change at its clock edges.
-     - The crossing check of the sign-off, and the testbench against the model on RTL and netlists.
+     - The crossing check of the sign-off, and every testbench run on the RTL and the netlists.
+   * - D2
+     - M
+     - The mutation check reads the RTL through another front end. Its translation of the history packer's write at a
+       variable part-select indexed the symbols out of range, so ``+test=workload`` failed there with no mutant on.
+     - The packer assembles each word in a shift register, which gives the same word without a slot decoder.
+     - The mutation check of both levels.

@@ -23,10 +23,11 @@ divider that starts on a different core edge would sample these ports one core c
 -------------
 
 ``div_start`` is a one-cycle pulse, driven from a ``clk_core`` register. It reaches the capture flops of the top and of
-the four partitions without a register in the top, so its path spans the die and it should leave the chip's register
-close to the block's north edge. The chip issues it once ``clk_core`` is stable and before ``rst_n`` is released, and
-issues it again only while ``rst_n`` is asserted. The first common edge of the divided clocks follows as given in
-Interface, Conventions.
+the four partitions without a register in the top, so most of the cycle is spent inside the block. The pulse must
+reach the pin no later than 250 ps after the mean clock arrival at the block's registers, and it may change no earlier
+than that arrival. The budget is meant for a launch from the chip's clock controller beside the clock entry. The chip
+issues the pulse once ``clk_core`` is stable and before ``rst_n`` is released, and issues it again only while ``rst_n``
+is asserted. The first common edge of the divided clocks follows as given in Interface, Conventions.
 
 Reset sequence
 --------------
@@ -39,8 +40,8 @@ step   action
 =====  ==========================================================================================================
 1      Start ``clk_core``, with ``rst_n`` and ``axi_rst_n`` low and ``scan_mode`` and ``scan_en`` at 0.
 2      Issue ``div_start`` for one core cycle.
-3      Keep both resets low for at least eight core cycles after the edge that samples ``div_start``, then release
-       them in either order.
+3      Keep both resets low after the edge that samples ``div_start`` for the time given in Interface, Resets, then
+       release them in either order.
 4      Read STATUS until the ``port_ready`` bit of each port in use is set.
 5      Write the port registers (delays, scale, levels), then ``FAR_EN``, then ``ADAPT``.
 =====  ==========================================================================================================
@@ -64,7 +65,8 @@ Software must keep to these rules:
 - Write whole words only, with all ``WSTRB`` bits set.
 - Make a tap access, save or restore only while the port's STATUS bit is set and its BUSY bit is clear.
 - Keep far-window delays within the range of Interface, Far windows and history.
-- Change ``LMS_DELAY`` only while the port's ``ADAPT`` bits are 0.
+- Change ``LMS_DELAY`` only while the port's ``ADAPT`` bits are 0, and keep them at 0 afterwards for the time given in
+  Interface, Residual port and adaptation.
 - Turn adaptation off before a save when a consistent set is wanted.
 - Restore only while SAVE_VALID is set, and clear PARITY_ERROR with a SAVE_CTRL write of 4 after a failed restore.
 

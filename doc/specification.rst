@@ -30,10 +30,12 @@ The taps adapt by sign-error LMS. Once per ``clk_quarter`` cycle each enabled gr
 the dead zone give no step. The residual must be compared with the symbols that caused it, so the regressor is delayed
 by a programmable number of symbols before it meets the sign (see Adaptation alignment).
 
-``FAR_TAPS`` is the one sizing parameter. It is a package constant (16 planned, 12 to 24 accepted) and is not overridden
-at instantiation. A port has ``16 + 2 * FAR_TAPS`` taps, 48 as planned and 64 at most, which the 64-word tap store
-holds. After the first synthesis ``FAR_TAPS`` is set to the value that brings the whole block nearest 110,000 placed
-cells.
+``FAR_TAPS`` is the one sizing parameter. It is a package constant, accepted from 12 to 24, and is not overridden at
+instantiation. Its value is the one that brings the whole block nearest 110,000 cells. The plan assumed 16, at which
+one partition synthesized to 44,075 cells, so four partitions alone came to about 176,000. The rule therefore gives 12,
+the smallest accepted value. A port has ``16 + 2 * FAR_TAPS`` taps, which is 40 (16 near and 12 in each far window),
+and its tap store holds them in 40 of its 64 words. The delay range for 12 far taps is given in Interface, Far windows
+and history.
 
 Limits
 ~~~~~~
@@ -61,16 +63,16 @@ SLVT cells                                              25% of the cells at most
 Structure
 ~~~~~~~~~
 
-The cell counts are plan estimates. The first synthesis replaces them.
+The cell counts are the plan's estimates, made for 16 far taps.
 
 ==========  ==============================  ==================================================================  =========
-level       unit                            function                                                            cells
+level       unit                            function                                                            plan
 ==========  ==============================  ==================================================================  =========
 aec_port    ``port_clocks``                 ``div_start`` capture, dividers, bypass muxes, clock gates, resets  150
 aec_port    ``port_config``                 register fields captured on ``clk_core``                            400
 aec_port    ``win_align`` (2)               pair register with bank select, shifter of ``FAR_TAPS + 3``         2 x 1,500
                                             symbols at any of 32 offsets
-aec_port    ``fir_replica``                 4 lanes of 48 product selects, carry-save groups, trees, adders     12,000
+aec_port    ``fir_replica``                 4 lanes of 40 product selects, carry-save groups, trees, adders     12,000
 aec_port    ``lms``                         residual and sign, regressor line, tap registers with 3x            7,500
                                             multiples, tap access
 aec_port    ``code_out``                    transmit level mapping, latency match, scale, round, saturate       1,500
@@ -81,7 +83,20 @@ aec_top     ``hist_addr`` (4)               write pointer, pair reads, bank sele
 aec_top     ``tap_saver`` (4)               save and restore through the tap port, on ``clk_core``              4 x 300
 ==========  ==============================  ==================================================================  =========
 
-Four partitions of about 25,000 cells and about 10,000 cells of logic in the top make about 110,000 cells in all.
+The plan counted four partitions of about 25,000 cells and about 10,000 cells of logic in the top, about 110,000 cells
+in all. The first synthesis at ``FAR_TAPS`` = 12 gives the following figures.
+
+====================================  ===============  ==================
+quantity                              plan estimate    first synthesis
+====================================  ===============  ==================
+cells of one partition                25,000           38,164
+registers of one partition            5,000            4,394
+cells of the top's own logic          10,000           about 6,470
+cells in all                          110,000          about 159,000
+====================================  ===============  ==================
+
+The top's count includes the 20 macros and the four partition boxes, which synthesis counts as cells. The total is
+above the plan because the product selects and carry-save trees are larger than the plan estimated.
 
 Clocks
 ------
@@ -106,6 +121,10 @@ sample the same edge. The capture flop is clocked at the mean clock arrival like
 the pin itself would sit at the clock root, about 280 ps ahead of the mean arrival, and would fail the port-register
 timing of the sign-off. The first common rising edge of the divided clocks follows one core edge after the sampling edge
 (Interface, Conventions).
+
+The chip's clock controller launches the pulse from a ``clk_core`` register beside the clock entry. The top's
+constraints therefore give 250 ps of the cycle to the chip, as the input delay of ``div_start`` against the mean clock
+arrival, and the rest of the cycle carries the pulse unregistered across the top to the five capture flops.
 
 The half divider is one toggle flop. The quarter divider is a two-flop Johnson counter that loads (1, 1) at the start
 and whose first flop is the clock, so ``clk_quarter`` is high for two core cycles from the first common edge and low for
@@ -227,8 +246,8 @@ analysis.
 The design is full scan. The kit's scan flops have only an inverted output, so the chains invert at each flop. Each
 partition has four chains and the top two (port numbering in Interface, Top-level ports). The chains are stitched by
 location after the first global placement and ordered by clock tree. A lockup latch is inserted where a chain passes
-from one clock tree to another. No chain ends on the first stage of a synchronizer. With about 5,000 scan flops per
-partition, a chain holds about 1,250 flops, and one load takes about 12.5 us at 100 MHz (plan estimate).
+from one clock tree to another. No chain ends on the first stage of a synchronizer. With the 4,394 registers of the
+first synthesis, a chain of a partition holds about 1,100 flops, and one load takes about 11 us at 100 MHz.
 
 Memories and history
 --------------------
@@ -250,6 +269,10 @@ A history word holds 32 symbols of 2 bits. The packer of a port collects four sy
 word every 8 cycles, to the even or the odd bank according to the word number, in both windows' copies at once. Each far
 window has a separate copy of 64 even and 64 odd words, which is 128 words or 4,096 symbols (1.02 us at 4 GBd). The word
 layout, the bank address and the write edge are given in Interface, Far windows and history.
+
+The packer assembles each word in a shift register, which the four symbols of each cycle enter at the top, so the
+oldest symbols end in the low byte. A write at a variable byte slot is avoided, because another front end read it
+wrongly (Design Review, Findings of the design work).
 
 A window needs a span of ``FAR_TAPS + 3`` symbols per cycle, since its four lanes of ``FAR_TAPS`` taps overlap. Such a
 span can start anywhere in a word, so the window reads a pair of consecutive words ``W`` and ``W + 1`` in one cycle, one
@@ -292,10 +315,15 @@ LMS group holds, so no random word reaches a tap or a code. Random start states 
 Tap store
 ~~~~~~~~~
 
-The tap store of a port saves the 48 taps for a fast wake. Each word holds a tap's 20 bits and an even parity bit. The
-store powers up random as well, so a restore is accepted only while SAVE_VALID shows a complete save since ``rst_n``. A
-restore reads and checks all 48 words before it writes any tap. If one word fails, PARITY_ERROR is set and no tap is
-written. The operation timing and its answers are given in Interface, Save and restore.
+The tap store of a port saves the 40 taps for a fast wake, one per word in the first 40 of its 64 words. Each word
+holds a tap's 20 bits and an even parity bit. The store powers up random as well, so a restore is accepted only while
+SAVE_VALID shows a complete save since ``rst_n``. A restore reads and checks all 40 words before it writes any tap. If
+one word fails, PARITY_ERROR is set and no tap is written. The operation timing and its answers are given in Interface,
+Save and restore.
+
+The tap saver registers each tap value as it arrives from the partition's ``tap_rdata`` pins and forms the parity bit
+from that register, in front of the store. This keeps the parity tree off the 1 ns path from the partition pin and
+leaves the save schedule unchanged.
 
 Pipeline and latency
 --------------------
@@ -336,11 +364,12 @@ cycles inside the sixteen allowed.
 Widths
 ~~~~~~
 
-A tap has 20 bits and a symbol level at most 3, so a product has 22 bits. With 48 taps the largest sum is ``48*3*2^19``,
-about 75.5 million, and with 64 taps about 100.7 million. Both stay below ``2^27``, so a 28-bit sum is exact. Stage 2
-registers carry-save rows of groups of about 12 taps instead of the 192 products of 22 bits. A group sum stays below
-``12*3*2^19``, which needs 26 bits, so 16 groups of two rows of 26 bits give about 830 flops instead of about 4,200. The
-same rows are the only wires that leave the product band toward the trees.
+A tap has 20 bits and a symbol level at most 3, so a product has 22 bits. With 40 taps the largest sum is ``40*3*2^19``,
+about 62.9 million, and with 64 taps about 100.7 million. Both stay below ``2^27``, so a 28-bit sum is exact. Stage 2
+registers carry-save rows instead of the 160 products of 22 bits. Each lane has three groups (the near window and each
+far window) of at most 16 products, and each group is reduced to three rows of 26 bits. The products enter the trees
+offset to positive values, and 16 of them sum below ``2^26``, so the rows are exact. The 12 groups give 936 flops
+instead of 3,520. The same rows are the only wires that leave the product band toward the trees.
 
 Residual phase
 ~~~~~~~~~~~~~~
@@ -362,6 +391,9 @@ The delay in symbols is therefore made of whole quarter periods (16 symbols), wh
 (1 symbol), so it can be set in one-symbol steps over the full range. The snapshot registers are in the core domain,
 and the one that the quarter-domain LMS reads follows the crossing rule.
 
+The snapshots already in the line when ``LMS_DELAY`` changes were taken with the old alignment. ``ADAPT`` must therefore
+stay 0 after a change until the line has refilled, for the time given in Interface, Residual port and adaptation.
+
 Tap-to-product path
 ~~~~~~~~~~~~~~~~~~~
 
@@ -374,7 +406,7 @@ be multiplied by the taps held in that cycle, so the core edge right after a qua
 value. Of the 1,000 ps, 30 ps go to uncertainty and up to 80 ps to skew between the quarter and core trees, which leaves
 about 890 ps for the tap's clock-to-output, the fanout, the product select and the first carry-save levels. A copy of
 the taps in the core domain would not remove the relation, since the copy would load from the taps on the same pair of
-edges, and it would add about 2,000 flops.
+edges, and it would add about 1,700 flops.
 
 History read path
 ~~~~~~~~~~~~~~~~~
@@ -389,7 +421,8 @@ Timing constraints
 
 The constraints stand per level and per mode, arranged by clock and interface. In the func mode all paths among
 ``clk_core``, ``clk_half`` and ``clk_quarter`` are timed. The input and output delays are those of Interface, Top-level
-ports, against the mean clock arrival at the registers.
+ports, against the mean clock arrival at the registers, and the budget of ``div_start`` is given under Dividers and
+``div_start``.
 
 The top sees each partition through its Liberty view, whose arcs refer to the partition's ``clk_core`` pin. The ``res``
 pins are captured inside by ``clk_half``, so the top constraints give them their real phase with a multicycle pair
@@ -404,8 +437,8 @@ Clock tree
 ----------
 
 ``clk_core`` enters the top at the middle of its south edge, between ``u_port1`` and ``u_port2``, and an H-tree carries
-it to the ``clk_core`` pin at the middle of each partition's north edge. To the outer partitions this is about 70 um up
-and 168 um across, so the trunk is about 240 um long in each branch.
+it to the ``clk_core`` pin at the middle of each partition's north edge. To the outer partitions this is about 89 um up
+and 207 um across, so the trunk is about 296 um long in each branch.
 
 =======================================================  =======  =======================================
 segment                                                  budget   limit
@@ -431,38 +464,68 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The outline of ``aec_port`` is derived from the planned cells. About 5,000 scan flops at 0.36 um2 and 20,000 other cells
-at 0.10 um2 take 3,800 um2. At 58% utilization this needs about 6,550 um2, and a width of 1.5 times the height gives
-about 100 x 66 um. The outline is recomputed from the first synthesis at 58% of the placed cells, to which the
-well-tap cells, the clock tree and repair later add 7 to 10 points.
+The outline of ``aec_port`` is derived from the first synthesis. The placed cells take 5,854.2 um2, which is
+5,498.4 um2 of synthesized cells, 320.3 um2 added by the swap to scan flops and 35.5 um2 of well-tap cells. At 58%
+utilization the core needs 10,093 um2. The die is 1.5 times as wide as it is high and has a core margin of 1.08 um. The
+smallest such die whose core holds 10,093 um2 is 311 rows of 0.27 um high, or 83.970 um, and 1.5 times that on the
+site grid is 125.928 um. The core is then 123.768 x 81.810 um, which the placed cells fill to 57.8% at the floorplan
+and to 59.8% after global placement. The clock tree and later repair add to this.
+
+The plan estimated 3,800 um2 of placed cells from 5,000 scan flops at 0.36 um2 and 20,000 other cells at 0.10 um2.
+Its outlines are compared with the result below.
+
+=======================  ==================  =========================
+quantity                 plan estimate       first synthesis
+=======================  ==================  =========================
+placed cell area         3,800 um2           5,854.2 um2
+core area at 58%         6,550 um2           10,093 um2
+partition die            100 x 66 um         125.928 x 83.970 um
+top die                  450 x 122 um        549.99 x 137.16 um
+=======================  ==================  =========================
 
 The codes (``tx_code``, ``ec_code``) are on the south edge and all other pins on the north edge. The north pins run west
 to east as ``hist1_*``, ``hist0_*``, ``sym``, ``res``, ``cfg_*`` and ``tap_*``, with ``clk_core`` at the middle of the
-edge and the dividers beside it. There are about 430 north pins, which use about a fifth of the 2,080 vertical M5 tracks
-of the 100 um edge.
+edge and the dividers beside it. There are about 430 north pins on M5 at a pitch of 0.192 um, which use about a
+sixth of the 2,620 vertical M5 tracks of the 125.9 um edge.
 
 The aligners sit under their history pins. The product selects fill the middle, with the tap registers interleaved among
 them and the first carry-save levels beside them, and the trees and the code output stage lie toward the south edge. The
-192 products of 22 bits crossing one cut to the trees would take about 87% of the 4,860 vertical M3 and M5 tracks of
-the 100 um width, while the carry-save rows take about a fifth of that. Supply pins are on M6, and signals use M2 to M6.
+160 products of 22 bits crossing one cut to the trees would take about 58% of the 6,120 vertical M3 and M5 tracks of
+the 125.9 um width, while the 936 bits of carry-save rows take about 15%. Supply pins are on M6, and signals use M2 to
+M6.
+
+Placed at the SS corner with 5% derates and the setup uncertainty, the partition gives these results:
+
+==========================================  ================
+check                                       result
+==========================================  ================
+worst setup slack at 1 ns                   +20.5 ps
+global routing overflow on M3 and M5        0
+placed netlist against the RTL              proved equal
+==========================================  ================
 
 Top
 ~~~
 
 From south to north the top holds:
 
-- a 4 um band for the code port buffers
-- the four partitions in a row, 12 um apart, with ``clk_core`` entering between ``u_port1`` and ``u_port2``
-- an 8 um channel
+- a 4.05 um band for the code port buffers
+- the four partitions in a row, 12 um apart at most, with ``clk_core`` entering between ``u_port1`` and ``u_port2``
+- an 8.1 um channel
 - the bank row, 28 um high, in which each port's four banks and tap store stand directly behind its partition
-- a north band of about 16 um with the AXI4-Lite registers and the north pins (``sym_p*``, ``res_p*``, ``s_axi_*``,
+- a north band of 10.8 um with the AXI4-Lite registers and the north pins (``sym_p*``, ``res_p*``, ``s_axi_*``,
   resets, ``div_start``, scan)
 
-The width is 4 x 100 um of partitions and 3 x 12 um of gaps, 436 um, plus about 7 um at each side, which gives about 450
-um. The height is 4 + 66 + 8 + 28 + 16 um, about 122 um. In the bank row the banks are mirrored in pairs, so that two
-banks' pin edges face one vertical channel. A port's macros take about 39 um of its 100 um, and its packer, address
-logic and tap saver fill the space beside them. Signals use M2 to M7. These sizes follow the partition outline and are
-recomputed with it.
+A core margin of 1.08 um surrounds the die, and a band of 4.05 um lies inside it at each side. The width is
+4 x 125.928 um of partitions, 3 x 12 um of gaps and 2 x 5.13 um of margin and band, 549.97 um, which the site grid
+rounds to 549.99 um. The height is 1.08 + 4.05 + 83.97 + 8.1 + 28 + 10.8 + 1.08 um, 137.08 um, which whole rows round
+to 137.16 um. The partitions stand on a 0.432 um grid, on which sites and M5 tracks coincide, so that their pins stay on
+the top's tracks. Their step is rounded down on that grid, so the gaps come to 11.88 um.
+
+In the bank row the banks are mirrored in pairs, so that two banks' pin edges face one 16.2 um channel. A port's five
+macros are about 39 um wide together and lie within the western 90 um of the space behind its partition, and its
+packer, address logic and tap saver fill the space beside them. Signals use M2 to M7. These sizes follow the partition
+outline and are recomputed with it.
 
 Power
 -----

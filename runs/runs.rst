@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run that decided something, in order. Slack figures are at the SS corner with 5% derates and the setup
+uncertainty, on ideal clocks before the clock tree. Hold is not judged before the clock tree. DRC is not judged before
+routing. A dash means the stage does not give the figure.
+
+========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
+run       commit      level        stage reached                    WNS (ps)   TNS (ps)    hold   overflow      DRC    area
+========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
+s1        4b05917     aec_port     synthesis, ``FAR_TAPS`` 16       -          -           -      -             -      44,075 cells
+s2        38e2a4f     aec_port     synthesis, ``FAR_TAPS`` 12       -          -           -      -             -      38,164 cells
+p1        38e2a4f     aec_port     global placement                 0 (+20.5)  0           -      0 (M3, M5)    -      59.8%
+t1        38e2a4f     aec_top      global placement                 -287.9     -806.8      -      -             -      549.99 x 137.16
+t2        d441892     aec_top      global placement                 -164.8     -412.8      -      -             -      549.99 x 137.16
+b1        9872e30     aec_top      testbench, 9 runs                -          -           -      -             -      -
+m1        9872e30     aec_top      mutants                          -          -           -      -             -      -
+m2        48b90d8     aec_top      mutants                          -          -           -      -             -      -
+m3        48b90d8     aec_port     mutants                          -          -           -      -             -      -
+========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
+
+For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
+partition's placed utilization or the top's die in um.
+
+Records:
+
+- ``sizing.rst``: s1 and s2, the choice of ``FAR_TAPS`` and the partition outline
+- ``placement.rst``: p1, t1 and t2
+- ``function.rst``: b1, m1, m2 and m3
+
+The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
+p1 by ``scripts/layout_image.tcl`` in OpenROAD.
