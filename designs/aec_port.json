@@ -11,7 +11,8 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_soft", "+test=reset_axi", "+test=far",
-                 "+test=save", "+test=parity +store_fault_word=5", "+test=first", "+test=regs"]
+                 "+test=save", "+test=parity +store_fault_word=5", "+test=parity +store_fault_word=0",
+                 "+test=first", "+test=regs", "+test=reset_read"]
   },
   "spec": "doc/specification.rst",
   "model": "model/aec_model_pkg.sv",

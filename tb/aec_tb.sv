@@ -501,14 +501,20 @@ module aec_tb;
       p = $urandom_range(0, 3);
     while (!port_mask[p]);
     burst_toggle++;
-    if (burst_toggle % 2) begin
-      k = $urandom_range(0, TAPS - 1);
-      if ($urandom_range(0, 1))
-        post(0, tap_addr(p, k), 0);
-      else
-        post(1, tap_addr(p, k), model.tap_value(p, k));
-    end else
-      post(1, port_base(p) + REG_SAVE_CTRL, 2);
+    case (burst_toggle % 4)
+      1, 3: begin
+        k = $urandom_range(0, TAPS - 1);
+        if ($urandom_range(0, 1))
+          post(0, tap_addr(p, k), 0);
+        else
+          post(1, tap_addr(p, k), model.tap_value(p, k));
+      end
+      2: post(1, port_base(p) + REG_SAVE_CTRL, 2);
+      default: begin
+        post(0, REG_STATUS, 0);
+        post(0, port_base(p) + REG_SAVE_STATUS, 0);
+      end
+    endcase
   endtask
 
   task automatic burst_until(int stop, int port_mask);
@@ -538,6 +544,26 @@ module aec_tb;
     wait_idle();
     if (handshake_edge != h)
       fail($sformatf("timed access took handshake %0d, wanted %0d", handshake_edge, h));
+  endtask
+
+  // first access of a port after a reset, rotating over the kinds
+  task automatic first_access(int h, int p, int kind);
+    case (kind % 4)
+      0: access_at(h, 1, tap_addr(p, 3 + 8 * p), 32'h000f_ff00 - p);
+      1: access_at(h, 0, tap_addr(p, TAPS - 1 - 5 * p), 0);
+      2: access_at(h, 1, port_base(p) + REG_SAVE_CTRL, 1);
+      default: access_at(h, 1, port_base(p) + REG_SAVE_CTRL, 2);
+    endcase
+  endtask
+
+  // tap read whose handshake falls on the half edge at which rst_n is first sampled low
+  task automatic read_into_reset(int p, int k);
+    post(0, tap_addr(p, k), 0);
+    while (master_state != MASTER_HAND)
+      tick();
+    drive.rst_n = 0;
+    wait_idle();
+    expect_resp(RESP_SLVERR, $sformatf("tap read of port %0d stopped by rst_n", p));
   endtask
 
   task automatic all_loop();
@@ -707,6 +733,32 @@ module aec_tb;
     expect_resp(RESP_OKAY, "tap write in the first ready cycle");
     burst_until(release_cycle + 40, 4'hf);
     wait_idle();
+
+    // every port: restore and save stopped by rst_n, then a first ready access
+    for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_SAVE_CTRL, 1);
+      wait_save_done(p);
+      write_reg(port_base(p) + REG_SAVE_CTRL, 2);
+      expect_resp(RESP_OKAY, "restore before rst_n");
+      write_reg(port_base((p + 1) % 4) + REG_SAVE_CTRL, 1);
+      expect_resp(RESP_OKAY, "save before rst_n");
+      wait_cycles(20 + 16 * p);
+      drive.rst_n = 0;
+      burst_until(cycle + 20, 4'hf);
+      wait_idle();
+      drive.rst_n = 1;
+      tick();
+      release_cycle = cycle;
+      h = first_access_edge(release_cycle + 1 + 2);
+      burst_until(h - 6, 4'hf);
+      wait_idle();
+      first_access(h, p, p % 3);
+      expect_resp(RESP_OKAY, "access in the first ready cycle");
+      burst_until(cycle + 40, 1 << p);
+      wait_idle();
+      wait_save_done(p);
+    end
+
     all_loop();
     wait_cycles(100);
     read_reg(tap_addr(0, 3), data);
@@ -721,37 +773,87 @@ module aec_tb;
   endtask
 
   task automatic run_reset_soft();
-    int port;
+    bit stop_save;
     int h;
     bit [31:0] data;
-    port = 2;
     workload_setup();
-    write_reg(port_base(port) + REG_SAVE_CTRL, 1);
-    wait_save_done(port);
-    write_reg(port_base(port) + REG_SAVE_CTRL, 2);
-    expect_resp(RESP_OKAY, "restore before the soft reset");
-    wait_cycles(120);
+    for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_SAVE_CTRL, 1);
+      wait_save_done(p);
+    end
 
-    res_mode[port] = RES_ZERO;
-    write_reg(REG_SOFT_RESET, 1 << port);
-    burst_until(cycle + 30, 1 << port);
-    wait_idle();
-    write_reg(REG_SOFT_RESET, 0);
-    h = first_access_edge(handshake_edge + 2);
-    burst_until(h - 6, 1 << port);
-    wait_idle();
-    access_at(h, 1, port_base(port) + REG_SAVE_CTRL, 2);
-    expect_resp(RESP_OKAY, "restore in the first ready cycle");
-    burst_until(cycle + 16, 1 << port);
-    wait_idle();
-    wait_save_done(port);
-    res_mode[port] = RES_LOOP;
-    for (int k = 0; k < TAPS; k += 7)
-      read_reg(tap_addr(port, k), data);
-    read_reg(port_base(port) + REG_SAVE_STATUS, data);
+    // each port alone, a restore or a save stopped by its soft reset
+    for (int p = 0; p < 4; p++) begin
+      stop_save = p % 2;
+      write_reg(port_base(p) + REG_SAVE_CTRL, stop_save ? 1 : 2);
+      expect_resp(RESP_OKAY, "operation before the soft reset");
+      wait_cycles(stop_save ? 40 + 20 * p : 120);
+      res_mode[p] = RES_ZERO;
+      write_reg(REG_SOFT_RESET, 1 << p);
+      burst_until(cycle + 30, 1 << p);
+      wait_idle();
+      read_reg(REG_STATUS, data);
+      if (data[3:0] != (4'hf ^ 4'(1 << p)))
+        fail($sformatf("STATUS 0x%0h during the soft reset of port %0d", data, p));
+      read_reg(port_base(p) + REG_SAVE_STATUS, data);
+      if (data[1:0] != {!stop_save, 1'b0})
+        fail($sformatf("port %0d SAVE_STATUS 0x%0h after a stopped %s", p, data, stop_save ? "save" : "restore"));
+      write_reg(REG_SOFT_RESET, 0);
+      h = first_access_edge(handshake_edge + 2);
+      burst_until(h - 6, 1 << p);
+      wait_idle();
+      first_access(h, p, stop_save ? (p == 1 ? 1 : 0) : 3);
+      expect_resp(RESP_OKAY, "access in the first ready cycle");
+      burst_until(cycle + 16, 1 << p);
+      wait_idle();
+      wait_save_done(p);
+      if (stop_save) begin
+        write_reg(port_base(p) + REG_SAVE_CTRL, 2);
+        expect_resp(RESP_SLVERR, "restore after a stopped save");
+      end
+      res_mode[p] = RES_LOOP;
+      for (int k = p; k < TAPS; k += 7)
+        read_reg(tap_addr(p, k), data);
+      wait_cycles(40);
+    end
+    read_reg(port_base(2) + REG_SAVE_STATUS, data);
     if (data[1] != 1)
       fail("SAVE_VALID lost by the soft reset");
     wait_cycles(60);
+  endtask
+
+  // a hung register port is freed with axi_rst_n, so the next port is still tested
+  task automatic run_reset_read();
+    bit [31:0] data_seen;
+    start_up(0);
+    wait_cycles(30);
+    for (int p = 0; p < 4; p++) begin
+      set_echo(p);
+      config_loop(p, 2'b11, 100 + 8 * p, 300 + 12 * p, 3);
+    end
+    all_loop();
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      res_mode[p] = RES_ZERO;
+
+    for (int p = 0; p < 4; p++) begin
+      random_ready = 1;
+      read_into_reset(p, 9 * p + 2);
+      random_ready = 0;
+      wait_cycles(12);
+      drive.rst_n = 1;
+      if (!master_idle()) begin
+        drive.axi_rst_n = 0;
+        wait_cycles(12);
+        drive.axi_rst_n = 1;
+        wait_cycles(12);
+      end
+      wait_cycles(40);
+      read_reg(REG_STATUS, data_seen);
+      for (int k = 0; k < TAPS; k += 13)
+        read_reg(tap_addr(p, k), data_seen);
+    end
+    wait_cycles(40);
   endtask
 
   task automatic run_reset_axi();
@@ -800,15 +902,20 @@ module aec_tb;
     int delays [3] = '{96, 99, 127};
     int one_tap [4] = '{NEAR_TAPS + 5, NEAR_TAPS + FAR_TAPS, NEAR_TAPS + FAR_TAPS - 1, TAPS - 3};
     int one_value [4] = '{3000, -2500, 1700, -4000};
+    int other_tap [4] = '{TAPS - 1, NEAR_TAPS, TAPS - 8, NEAR_TAPS + 2};
+    int other_value [4] = '{-1900, 2200, -3100, 2600};
     int values [5] = '{0, FAR_DELAY_MIN - 1, FAR_DELAY_MIN, FAR_DELAY_MAX, 4095};
     start_up(0);
     wait_cycles(30);
 
-    // one far tap, adaptation off, across word boundaries
+    // one tap in each far window, adaptation off, across word boundaries
+    // EC_SHIFT 4 keeps the codes out of saturation, so every span symbol shows in them
     for (int p = 0; p < 4; p++) begin
       sym_mode[p] = SYM_RANDOM;
       res_mode[p] = RES_ZERO;
       write_reg(tap_addr(p, one_tap[p]), one_value[p]);
+      write_reg(tap_addr(p, other_tap[p]), other_value[p]);
+      write_reg(port_base(p) + REG_EC_SCALE, 4);
       write_reg(port_base(p) + REG_CTRL, 32'h03);
     end
     foreach (delays[n]) begin
@@ -821,6 +928,7 @@ module aec_tb;
 
     // windows off and on again while adapting
     for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_EC_SCALE, 0);
       set_echo(p);
       config_loop(p, 2'b11, 150 + 8 * p, 300 + 16 * p, 3);
     end
@@ -847,6 +955,98 @@ module aec_tb;
     end
     write_reg(port_base(0) + REG_FAR0_DELAY, FAR_DELAY_MIN);
     wait_cycles(40);
+  endtask
+
+  task automatic push_taps(bit [7:0] symbols, int residual, int cycles);
+    for (int p = 0; p < 4; p++) begin
+      sym_mode[p] = SYM_FIXED;
+      sym_fixed[p] = symbols;
+      res_mode[p] = RES_FIXED;
+      res_fixed[p] = 12'(residual);
+    end
+    wait_cycles(cycles);
+  endtask
+
+  task automatic write_extremes(int first, bit [19:0] value);
+    for (int p = 0; p < 4; p++)
+      for (int k = first; k < TAPS; k += FAR_TAPS)
+        write_reg(tap_addr(p, k), 32'(signed'(value)));
+  endtask
+
+  task automatic read_group_ends();
+    bit [31:0] data;
+    int ends [6] = '{0, NEAR_TAPS - 1, NEAR_TAPS, NEAR_TAPS + FAR_TAPS - 1, NEAR_TAPS + FAR_TAPS, TAPS - 1};
+    for (int p = 0; p < 4; p++)
+      foreach (ends[n])
+        read_reg(tap_addr(p, ends[n]), data);
+  endtask
+
+  task automatic run_saturation();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_CTRL, 0);
+      write_reg(port_base(p) + REG_EC_SCALE, 15);
+      write_reg(port_base(p) + REG_FAR0_DELAY, FAR_DELAY_MIN + 4 * p);
+      write_reg(port_base(p) + REG_FAR1_DELAY, FAR_DELAY_MIN + 33 + 4 * p);
+    end
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_LMS, lms_word(15, 23, 0));
+      write_reg(port_base(p) + REG_CTRL, 32'h73);
+    end
+
+    // level 3 steps, up to the top and down to the bottom
+    push_taps(8'haa, 1000, 100);
+    read_group_ends();
+    push_taps(8'haa, -1000, 60);
+    write_extremes(5, 20'h80000);
+    wait_cycles(40);
+    read_group_ends();
+
+    // level 1 steps, with writes of the limit that the step pushes against
+    push_taps(8'hff, 1000, 60);
+    write_extremes(2, 20'h7ffff);
+    wait_cycles(100);
+    read_group_ends();
+    push_taps(8'h55, 1000, 60);
+    write_extremes(3, 20'h80000);
+    wait_cycles(100);
+    read_group_ends();
+    push_taps(8'h00, -1000, 10);
+    write_extremes(4, 20'h7ffff);
+    wait_cycles(80);
+    read_group_ends();
+
+    // random symbols, the residual sign turning over
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        sym_mode[p] = SYM_RANDOM;
+        res_fixed[p] = (n % 2) ? -12'd700 : 12'd700;
+      end
+      wait_cycles(50);
+    end
+    read_group_ends();
+
+    // the limits through the store
+    for (int p = 0; p < 4; p++) begin
+      write_reg(port_base(p) + REG_CTRL, 0);
+      write_reg(tap_addr(p, 2 * p), 20'h7ffff);
+      write_reg(tap_addr(p, 2 * p + 1), 32'hfff8_0000);
+      write_reg(port_base(p) + REG_SAVE_CTRL, 1);
+    end
+    for (int p = 0; p < 4; p++)
+      wait_save_done(p);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < TAPS; k += 5)
+        write_reg(tap_addr(p, k), 0);
+      write_reg(port_base(p) + REG_SAVE_CTRL, 2);
+    end
+    for (int p = 0; p < 4; p++)
+      wait_save_done(p);
+    read_group_ends();
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 8; k++)
+        read_reg(tap_addr(p, k), data);
   endtask
 
   task automatic run_save();
@@ -904,6 +1104,9 @@ module aec_tb;
     write_reg(port_base(2) + REG_SAVE_CTRL, 2);
     expect_resp(RESP_SLVERR, "restore of a port never saved");
     wait_cycles(40);
+
+    run_saturation();
+    wait_cycles(40);
   endtask
 
   task automatic run_parity();
@@ -916,21 +1119,23 @@ module aec_tb;
     end
     all_loop();
     wait_cycles(150);
-    write_reg(port_base(0) + REG_SAVE_CTRL, 1);
-    write_reg(port_base(3) + REG_SAVE_CTRL, 1);
-    wait_save_done(0);
-    wait_save_done(3);
-    write_reg(port_base(0) + REG_SAVE_CTRL, 2);
-    expect_resp(RESP_OKAY, "restore with a bad word");
-    wait_save_done(0);
-    read_reg(port_base(0) + REG_SAVE_STATUS, data);
-    if (data[2:0] != 3'b110)
-      fail($sformatf("SAVE_STATUS 0x%0h after a restore with a bad word", data));
-    read_reg(tap_addr(0, fault_word), data);
-    write_reg(port_base(0) + REG_SAVE_CTRL, 4);
-    read_reg(port_base(0) + REG_SAVE_STATUS, data);
-    if (data[2] != 0)
-      fail("PARITY_ERROR not cleared");
+    for (int p = 0; p < 4; p++)
+      write_reg(port_base(p) + REG_SAVE_CTRL, 1);
+    for (int p = 0; p < 4; p++)
+      wait_save_done(p);
+    for (int p = 0; p < 3; p++) begin
+      write_reg(port_base(p) + REG_SAVE_CTRL, 2);
+      expect_resp(RESP_OKAY, "restore with a bad word");
+      wait_save_done(p);
+      read_reg(port_base(p) + REG_SAVE_STATUS, data);
+      if (data[2:0] != 3'b110)
+        fail($sformatf("port %0d SAVE_STATUS 0x%0h after a restore with a bad word", p, data));
+      read_reg(tap_addr(p, fault_word), data);
+      write_reg(port_base(p) + REG_SAVE_CTRL, 4);
+      read_reg(port_base(p) + REG_SAVE_STATUS, data);
+      if (data[2] != 0)
+        fail($sformatf("port %0d PARITY_ERROR not cleared", p));
+    end
     write_reg(port_base(3) + REG_CTRL, 32'h01);
     write_reg(port_base(3) + REG_SAVE_CTRL, 2);
     wait_cycles(48);
@@ -1059,6 +1264,7 @@ module aec_tb;
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_soft": run_reset_soft();
+      "reset_read": run_reset_read();
       "reset_axi": run_reset_axi();
       "far": run_far();
       "save": run_save();

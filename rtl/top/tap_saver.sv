@@ -232,7 +232,8 @@ module tap_saver
   // a job taken while an older request is still unanswered waits for that answer, which is dropped
   assign access_issue = (access_accept | access_waiting) & (~access_outstanding | tap_ack);
   assign access_answer = access_job & ~access_waiting & access_outstanding & tap_ack;
-  assign access_drop = access_job & ~port_ready & ~access_answer;
+  // a job that the datapath reset stops, or that arrives during it, is still answered, so the register port never hangs
+  assign access_drop = ((access_job & (~port_ready | reset)) | (access_accept & reset)) & ~access_answer;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -285,10 +286,9 @@ module tap_saver
   end
 
   // access result
+  // no reset here, so that an answer made as the reset begins reaches the half domain
   always_ff @(posedge clock) begin
-    if (reset) begin
-      result_valid <= 1'b0;
-    end else if (access_answer | access_drop) begin
+    if (access_answer | access_drop) begin
       result_valid <= 1'b1;
     end else if (half_cycle | access_accept) begin
       result_valid <= 1'b0;
