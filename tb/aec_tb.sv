@@ -142,6 +142,9 @@ module aec_tb;
   int far_echo_delay [4];
   int loop_delay [4];
 
+  // receive latencies of the echo channel, in symbols: one under 16 and steps of one across several snapshots
+  localparam int LOOP_DELAYS [4] = '{24, 37, 77, 128};
+
   // sustained rate
   int rate_from;
   int rate_to;
@@ -475,11 +478,14 @@ module aec_tb;
     check_from = cycle + 1;
   endtask
 
+  // adaptation stays off for 36 cycles after LMS_DELAY changes, as the interface requires
   task automatic config_loop(int p, bit [1:0] far_en, int delay0, int delay1, int mu);
+    write_reg(port_base(p) + REG_CTRL, {30'd0, far_en});
     write_reg(port_base(p) + REG_LMS, lms_word(mu, loop_delay[p] - 1, 24));
     write_reg(port_base(p) + REG_FAR0_DELAY, delay0);
     write_reg(port_base(p) + REG_FAR1_DELAY, delay1);
     far_echo_delay[p] = delay0 + 4;
+    wait_cycles(40);
     write_reg(port_base(p) + REG_CTRL, {25'd0, 3'b111, 2'd0, far_en});
   endtask
 
@@ -488,7 +494,7 @@ module aec_tb;
       near_echo[p][k] = (k < 6) ? int'($urandom_range(0, 24)) - 12 : int'($urandom_range(0, 4)) - 2;
     for (int k = 0; k < 8; k++)
       far_echo[p][k] = int'($urandom_range(0, 8)) - 4;
-    loop_delay[p] = 24;
+    loop_delay[p] = LOOP_DELAYS[p];
   endtask
 
   // reset cases: tap accesses and restores back to back
@@ -690,6 +696,15 @@ module aec_tb;
     $display("FIGURE symbols_per_cycle %0.3f", rate);
     if (low != window)
       fail("a port did not sustain four symbols per cycle");
+
+    // step size changed while adapting, at both phases of the quarter period
+    for (int n = 0; n < 12; n++) begin
+      int p;
+      p = n % 4;
+      write_reg(port_base(p) + REG_LMS, lms_word(1 + n % 5, loop_delay[p] - 1, 24));
+      wait_cycles($urandom_range(1, 9));
+    end
+    wait_cycles(60);
   endtask
 
   task automatic workload_setup();
@@ -991,7 +1006,7 @@ module aec_tb;
     end
     wait_cycles(40);
     for (int p = 0; p < 4; p++) begin
-      write_reg(port_base(p) + REG_LMS, lms_word(15, 23, 0));
+      write_reg(port_base(p) + REG_LMS, lms_word(12 + p, 23, 0));
       write_reg(port_base(p) + REG_CTRL, 32'h73);
     end
 
