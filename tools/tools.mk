@@ -69,6 +69,18 @@ endef
 space := $(subst ,, )
 comma := ,
 
+# the testbench in the four-state simulator, one run a plusarg set, from the root
+# $(call simulate,file lists,other files,top,runs,folder)
+define simulate
+mkdir -p $(5)
+for run in $(4); do \
+  $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed 1 $$(echo $$run | tr ',' ' ') \
+    > $(5)/$$run.log 2>&1 || { echo "fail: $$run"; tail -5 $(5)/$$run.log; exit 1; }; \
+  grep -qx 'BENCH PASS' $(5)/$$run.log && ! grep -q 'BENCH FAIL' $(5)/$$run.log || { echo "fail: $$run"; tail -5 $(5)/$$run.log; exit 1; }; \
+  echo "pass: $$run"; \
+done
+endef
+
 # tools present on this machine
 tools-present:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
