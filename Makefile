@@ -90,6 +90,14 @@ floorplan-check-case:
 	  $(PNR) -no_splash -exit scripts/floorplan_check.tcl > $(PORT_DIR)/case/floorplan_bad.log 2>&1
 	grep -E '^fail' $(PORT_DIR)/case/floorplan_bad.log
 
+# the testbench in the four-state simulator, every run of the sign-off's list
+BENCH_FILES := sim/kit_cells.sv sim/fakeregfile_64x64.sv sim/fakeram7_64x21.sv model/aec_model_pkg.sv tb/aec_tb.sv
+BENCH_RUNS := +test=workload +test=reset_core +test=reset_soft +test=reset_read +test=reset_axi +test=far +test=save \
+  +test=parity,+store_fault_word=5 +test=parity,+store_fault_word=0 +test=first +test=regs
+
+bench:
+	$(call simulate,$(PORT_LIST),$(filter-out rtl/aec_pkg.sv,$(shell cat $(TOP_LIST))) $(BENCH_FILES),aec_tb,$(BENCH_RUNS),build/bench)
+
 # continuous integration
 ci-flow: place-port equivalence-port floorplan-check floorplan-check-case
 
@@ -98,14 +106,16 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 	signoff run signoff/$(PORT).toml --early $(PORT_DIR)/place.def --out build/ci/$(PORT)_early
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out build/ci/$(TOP)_early
 
-# the README's test command: function checks of both levels, the partition's flow through global placement with its
-# equivalence and floorplan checks, and the early constraint checks of both levels
+# the README's test command: function checks of both levels, the testbench in the four-state simulator, the
+# partition's flow through global placement with its equivalence and floorplan checks, and the early constraint checks
+# of both levels
 ci: tools-present
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants --out build/ci/$(PORT)_function
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/$(TOP)_function
+	$(MAKE) bench
 	$(MAKE) ci-flow
 	$(MAKE) early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -113,7 +123,7 @@ clean-port:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-.PHONY: all synth-port floorplan-port scan-port place-port abstract-port equivalence-port \
+.PHONY: bench all synth-port floorplan-port scan-port place-port abstract-port equivalence-port \
   synth-top floorplan-top place-top floorplan-check floorplan-check-top floorplan-check-case \
   ci-flow early ci clean-port clean-top
 .DELETE_ON_ERROR:
