@@ -32,7 +32,33 @@ m3, 48b90d8         aec_port    25 of 30             15 of 20             quarte
                                                                           stages, 3x step bits, tap request phase
 ==================  ==========  ===================  ===================  ========================================
 
-Both levels miss the bar for all modules by one mutant. The survivors show where the bench is thin: resets and stopped
-accesses on one port only, no tap driven into saturation, LMS delays and step sizes in a narrow range. The bench is
-being extended for these; the figures above stand until the next run. Some survivors change nothing that the ports
-show (an always-open clock gate, a load in every cycle, a reset synchronizer held in shift mode only).
+Both levels missed the bar for all modules by one mutant. The survivors showed where the bench was thin: resets and
+stopped accesses on one port only, no tap driven into saturation, LMS delays and step sizes in a narrow range.
+
+The bench was extended (commits e46820f and dcbc0d4): every port is reset alone while a save, a restore and tap
+accesses run, a tap read meets ``rst_n`` in a run of its own, every tap is driven into both limits at ``MU_SHIFT``
+12 to 15, each far window of every port carries a tap, a bad word 0 is planted in the tap store, the echo channels
+return the residual 24, 37, 77 and 128 symbols late, and ``MU_SHIFT`` changes while adapting. The new read case found
+a fault in the design: a tap read stopped by ``rst_n`` was never answered, because the saver's reset cleared the job,
+and the register port hung until ``axi_rst_n``. Such a job is now answered with SLVERR (commit e46820f).
+
+==================  ==========  ===================  ===================
+run                 level       all (bar 26 of 30)   control (14 of 20)
+==================  ==========  ===================  ===================
+m4, e46820f         aec_top     28 of 30             15 of 20
+m5, dcbc0d4         aec_port    29 of 30             15 of 20
+==================  ==========  ===================  ===================
+
+Survivors that remain, each listed as a weakness of the bench:
+
+- a reset synchronizer's output held inactive only in shift mode, which no functional run uses
+- a clock gate's test pin inverted, so the gate stays open in functional mode and nothing at the ports changes
+- a window's pair register loading in every cycle, or its address logic loading in every cycle: the bank output holds
+  between reads, so the same words are loaded again
+- a window's valid flag reset to 1, which shows only with far taps that are not zero in the first cycle after a
+  port's reset, when the taps are still held at zero
+- the tap request capture of the partition taking the other of its two paths, and the tap saver's job flag stuck or
+  not cleared, which need a tap access to arrive in the one cycle of each quarter period that the bench does not aim at
+- the AXI read response code while no response is valid, which the interface leaves open
+- the reset transfer register of the ``clk_half`` domain inverted, which was expected to show as ``port_ready`` low
+  and was not caught; it is not yet explained

@@ -17,6 +17,8 @@ b1        9872e30     aec_top      testbench, 9 runs                -          -
 m1        9872e30     aec_top      mutants                          -          -           -      -             -      -
 m2        48b90d8     aec_top      mutants                          -          -           -      -             -      -
 m3        48b90d8     aec_port     mutants                          -          -           -      -             -      -
+m4        e46820f     aec_top      mutants                          -          -           -      -             -      -
+m5        dcbc0d4     aec_port     mutants                          -          -           -      -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
 
 For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
@@ -26,7 +28,7 @@ Records:
 
 - ``sizing.rst``: s1 and s2, the choice of ``FAR_TAPS`` and the partition outline
 - ``placement.rst``: p1, t1 and t2
-- ``function.rst``: b1, m1, m2 and m3
+- ``function.rst``: b1 and m1 to m5
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
 p1 by ``scripts/layout_image.tcl`` in OpenROAD.
