@@ -49,3 +49,8 @@ with it. A second path, from port 3's saver to the AXI read data register on ``c
 1 ns that the crossing rule leaves it.
 
 Not judged here: hold, which waits for the clock tree; the top's scan chains, which are not stitched.
+
+In the CI run at commit 1db4d8e (run t3) the same flow placed the top with a worst slack of -523.0 ps, on the path
+from the AXI registers' command data (``clk_half``) to port 3's tap write data register (``clk_core``), across most
+of the 550 um die. The placement of the top's own logic varies a great deal from one netlist to the next; the regions
+and the registers at the tap port named above are the fix, and the top's clock tree and routing come after them.

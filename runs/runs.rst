@@ -13,6 +13,8 @@ s2        38e2a4f     aec_port     synthesis, ``FAR_TAPS`` 12       -          -
 p1        38e2a4f     aec_port     global placement                 0 (+20.5)  0           -      0 (M3, M5)    -      59.8%
 t1        38e2a4f     aec_top      global placement                 -287.9     -806.8      -      -             -      549.99 x 137.16
 t2        d441892     aec_top      global placement                 -164.8     -412.8      -      -             -      549.99 x 137.16
+t3        1db4d8e     aec_top      global placement, in CI          -523.0     -1,492.1    -      -             -      549.99 x 137.16
+ci1       1db4d8e     both         the whole CI from a clean clone  -          -           -      -             -      -
 b1        9872e30     aec_top      testbench, 9 runs                -          -           -      -             -      -
 m1        9872e30     aec_top      mutants                          -          -           -      -             -      -
 m2        48b90d8     aec_top      mutants                          -          -           -      -             -      -
@@ -27,7 +29,8 @@ partition's placed utilization or the top's die in um.
 Records:
 
 - ``sizing.rst``: s1 and s2, the choice of ``FAR_TAPS`` and the partition outline
-- ``placement.rst``: p1, t1 and t2
+- ``placement.rst``: p1, t1, t2 and t3
+- ``ci.rst``: ci1
 - ``function.rst``: b1 and m1 to m5
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and

@@ -1,0 +1,23 @@
+Continuous integration
+======================
+
+``.ci/run`` was run from a clean clone of commit 1db4d8e with an empty home folder, as CI runs it (run ci1). It took
+20 minutes and ended with ``ci: 10 passed, 0 failed``.
+
+========================================================  ================================================
+step                                                      result
+========================================================  ================================================
+``aec_port``: lock, design, bench, mutants                PASS (bench 14 of 14 items, mutants 2 of 2)
+``aec_top``: lock, design, bench, mutants                 PASS (bench 15 of 15 items, mutants 2 of 2)
+testbench in the four-state simulator, 11 runs            all ``BENCH PASS``
+``aec_port`` synthesis                                    38,164 cells, 4,394 registers
+``aec_port`` global placement                             worst slack +20.5 ps, no overflow on M3 and M5
+equivalence of the placed partition with the RTL          ``Verdict: EQUIVALENT (exit 0)``
+floorplan and scan check, placed partition                ``0 failed``; the bad case fails eight checks
+``aec_top`` global placement                              worst slack -523.0 ps (run t3)
+early checks, ``aec_port`` on its placed DEF              SIGNOFF PARTIAL, 5 groups passed
+early checks, ``aec_top`` on its placed DEF               SIGNOFF PARTIAL, 5 groups passed
+========================================================  ================================================
+
+The early check of the top read 14,176 timed endpoints, 10 exceptions and 3 multicycles (the ``res`` pairs and their
+reasons). The top's placement slack is reported, not judged, in CI.
