@@ -1,0 +1,150 @@
+source [file dirname [info script]]/load_level.tcl
+
+set insertion_limit {clk_core 590 clk_half 700 clk_quarter 700}
+set partition_skew_limit 80
+set exchange_skew_limit 100
+set failures {}
+
+# the arrival of a rising clock edge at a pin, late, from the clock's port or the partition's clock pin
+proc clock_arrival {pin clock} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {[ps [$path arrival]] - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
+}
+
+proc group_of {name} {
+  if {[regexp {^(u_port\d+)/} $name -> partition]} {
+    return $partition
+  }
+  return [expr {$::level eq "aec_top" ? "top" : "aec_port"}]
+}
+
+# clock sinks: edge-triggered flops and memory clock pins
+# Divider flops sit at the clock pin by design and lockup latches only serve shift, so both are left out and counted.
+set arrivals {}
+set dividers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[string match *_divider* [get_full_name $cell]]
+      || 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+    incr dividers
+    continue
+  }
+  set pin_clocks [get_property $pin clocks]
+  if {[llength $pin_clocks] != 1} {
+    lappend failures "[get_full_name $pin] has [llength $pin_clocks] clocks"
+    continue
+  }
+  set clock [lindex $pin_clocks 0]
+  set name [get_full_name $cell]
+  dict set arrivals $name [list [group_of $name] [base_clock $clock] [clock_arrival $pin $clock]]
+}
+foreach cell [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set clock [lindex [get_property $pin clocks] 0]
+    set name [get_full_name $cell]
+    set time [clock_arrival $pin $clock]
+    if {[dict exists $arrivals $name]} {
+      set time [expr {max($time, [lindex [dict get $arrivals $name] 2])}]
+    }
+    dict set arrivals $name [list sram [base_clock $clock] $time]
+  }
+}
+set latches [llength [all_registers -level_sensitive]]
+
+# insertion and skew per group and clock
+set lines [list "scope [expr {$level eq {aec_top} ? {from the clk_core port of aec_top} : {from the clk_core pin of aec_port alone}}]" \
+  "left out $dividers divider flops at the clock pin and $latches lockup latches"]
+set table {}
+dict for {name entry} $arrivals {
+  lassign $entry group clock time
+  dict lappend table [list $group $clock] $time
+}
+foreach key [lsort [dict keys $table]] {
+  lassign $key group clock
+  set times [dict get $table $key]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set skew [expr {$high - $low}]
+  set limit [dict get $insertion_limit $clock]
+  lappend lines [format "sinks %s %s %d %.1f %.1f %.1f %.1f %d" $group $clock [llength $times] $low $mean $high $skew $limit]
+  puts [format "insertion %s %s %s: %d sinks, %.1f to %.1f ps, mean %.1f, skew %.1f" $corner $group $clock \
+    [llength $times] $low $high $mean $skew]
+  if {$high > $limit} {
+    lappend failures [format "%s %s: insertion %.1f ps over %d" $group $clock $high $limit]
+  }
+  if {[string match u_port* $group] || $group eq "aec_port"} {
+    if {$skew > $partition_skew_limit} {
+      lappend failures [format "%s %s: skew %.1f ps over %d" $group $clock $skew $partition_skew_limit]
+    }
+  }
+}
+
+# skew at flops that exchange data, on the worst path into each endpoint
+# Shift paths into scan inputs and paths that start or end at ports are no exchange between flops.
+proc exchange {from to label} {
+  set worst 0
+  set where ""
+  set count 0
+  foreach delay {max min} {
+    foreach path [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 10000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [$path pin]
+      if {[get_name $end] eq "SI" || [$path is_unconstrained]} continue
+      set start [get_full_name [[$path startpoint] instance]]
+      set capture [get_full_name [$end instance]]
+      if {![dict exists $::arrivals $start] || ![dict exists $::arrivals $capture]} continue
+      set skew [expr {abs([lindex [dict get $::arrivals $capture] 2] - [lindex [dict get $::arrivals $start] 2])}]
+      incr count
+      if {$skew > $worst} {
+        set worst $skew
+        set where "$start to $capture"
+      }
+    }
+  }
+  lappend ::lines [format "exchange %s %d %.1f %s" [join $label -] $count $worst $where]
+  puts [format "exchange %s %s: %d paths, worst skew %.1f ps, %s" $::corner [join $label " to "] $count $worst $where]
+  if {$worst > $::exchange_skew_limit} {
+    lappend ::failures [format "%s: skew %.1f ps over %d, %s" [join $label " to "] $worst $::exchange_skew_limit $where]
+  }
+}
+
+# between clocks
+set members {}
+foreach clock [all_clocks] {
+  dict lappend members [base_clock $clock] $clock
+}
+foreach from [dict keys $members] {
+  foreach to [dict keys $members] {
+    if {$from ne $to} {
+      exchange [dict get $members $from] [dict get $members $to] [list $from $to]
+    }
+  }
+}
+
+# across the hierarchy
+if {$level eq "aec_top"} {
+  set groups {}
+  dict for {name entry} $arrivals {
+    dict lappend groups [expr {[lindex $entry 0] eq "sram" ? "top" : [lindex $entry 0]}] $name
+  }
+  foreach partition $partitions {
+    set inside [get_cells [dict get $groups $partition]]
+    set outside [get_cells [dict get $groups top]]
+    exchange $outside $inside [list top $partition]
+    exchange $inside $outside [list $partition top]
+  }
+}
+
+foreach failure $failures {
+  lappend lines "fail $failure"
+  puts "fail: $failure"
+}
+write_record insertion.$corner.txt $lines
+if {$failures ne {}} {
+  error "[llength $failures] insertion or skew faults at $corner"
+}

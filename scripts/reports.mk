@@ -1,0 +1,126 @@
+include tools/report_sims.mk
+
+REPORT_DIR := build/reports
+CASE_DIR := $(REPORT_DIR)/cases
+RECORD_DIR ?= runs
+REPORT_LEVEL ?= $(TOP)
+REPORT_THREADS := 4
+REPORT_TIMEOUT := 1800
+REPORT_CORNERS := SS FF
+
+REPORT_ENV = PORT_DIR=$(PORT_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(REPORT_THREADS)
+
+# one session of the router's timer on the routed netlists, which are read and never rebuilt here
+# $(call run_session,script,folder,log), a single shell command that takes LEVEL, MODE, CORNER and SDC before it
+run_session = $(REPORT_ENV) BUILD_DIR=$(2) timeout $(REPORT_TIMEOUT) \
+  $(PNR) -threads $(REPORT_THREADS) -no_splash -exit $(1) > $(2)/$(3).log 2>&1 \
+  && ! grep -E '$(PNR_UNMATCHED)' $(2)/$(3).log
+
+# flat timing, every mode and corner
+flat-timing:
+	@mkdir -p $(REPORT_DIR); status=0; \
+	for mode in func shift; do for corner in $(REPORT_CORNERS); do \
+	  LEVEL=$(REPORT_LEVEL) MODE=$$mode CORNER=$$corner \
+	    $(call run_session,scripts/flat_timing.tcl,$(REPORT_DIR),flat_timing.$$mode.$$corner) || status=1; \
+	  grep -E '^(flat timing|Error)' $(REPORT_DIR)/flat_timing.$$mode.$$corner.log; \
+	done; done; \
+	tclsh scripts/report_tables.tcl flat_timing $(REPORT_DIR) || status=1; \
+	exit $$status
+
+# paths among the functional clocks
+cross-clock-report:
+	@mkdir -p $(REPORT_DIR); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  LEVEL=$(REPORT_LEVEL) MODE=func CORNER=$$corner \
+	    $(call run_session,scripts/cross_clock.tcl,$(REPORT_DIR),cross_clock.$$corner) || status=1; \
+	  grep -E '^(fail|Error)' $(REPORT_DIR)/cross_clock.$$corner.log; \
+	done; \
+	tclsh scripts/report_tables.tcl cross_clock $(REPORT_DIR) || status=1; \
+	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/cross_clock.rst $(RECORD_DIR)/cross_clock.rst || status=1; \
+	exit $$status
+
+# insertion delay and skew
+insertion-report:
+	@mkdir -p $(REPORT_DIR); status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  LEVEL=$(REPORT_LEVEL) MODE=func CORNER=$$corner \
+	    $(call run_session,scripts/insertion.tcl,$(REPORT_DIR),insertion.$$corner) || status=1; \
+	  grep -E '^(insertion|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
+	done; \
+	tclsh scripts/report_tables.tcl insertion $(REPORT_DIR) || status=1; \
+	exit $$status
+
+# cell share and utilization
+vt-report:
+	mkdir -p $(REPORT_DIR)
+	LEVEL=$(REPORT_LEVEL) $(call run_session,scripts/vt_report.tcl,$(REPORT_DIR),vt) || { tail -5 $(REPORT_DIR)/vt.log; exit 1; }
+	grep -E '^slvt' $(REPORT_DIR)/vt.log
+
+utilization-report:
+	mkdir -p $(REPORT_DIR)
+	$(call run_session,scripts/utilization_report.tcl,$(REPORT_DIR),utilization) || { tail -5 $(REPORT_DIR)/utilization.log; exit 1; }
+	grep -E '^utilization' $(REPORT_DIR)/utilization.log
+
+# gate-level benches
+SIM_DIR := $(REPORT_DIR)/sim
+TOP_RTL_FILES = rtl/aec_pkg.sv $(filter rtl/cells/%,$(shell cat $(PORT_LIST))) $(shell cat $(TOP_LIST))
+MACRO_MODELS := sim/fakeregfile_64x64.sv sim/fakeram7_64x21.sv
+TOP_NETLIST_FILES = $(if $(filter $(TOP),$(REPORT_LEVEL)),$(TOP_DIR)/final.v,$(TOP_RTL_FILES))
+GATE_FILES = sim/kit_cells.sv $(SIM_DIR)/cells.v $(PORT_DIR)/final.v
+
+$(SIM_DIR)/cells.v: scripts/cell_models.tcl sim/kit_cells.sv FORCE
+	mkdir -p $(SIM_DIR)
+	MODELS=$@ NETLISTS="$(PORT_DIR)/final.v $(if $(filter $(TOP),$(REPORT_LEVEL)),$(TOP_DIR)/final.v)" \
+	  PROJECT_MODELS=sim/kit_cells.sv timeout $(REPORT_TIMEOUT) yosys -q -c scripts/cell_models.tcl
+
+scan-chains:
+	mkdir -p $(SIM_DIR)
+	DATABASE=$(PORT_DIR)/final.odb OUT=$(SIM_DIR)/$(PORT).chains.svh \
+	  $(call run_session,scripts/scan_chains.tcl,$(SIM_DIR),$(PORT)_chains) || { tail -5 $(SIM_DIR)/$(PORT)_chains.log; exit 1; }
+	grep -E '^scan chain' $(SIM_DIR)/$(PORT)_chains.log
+ifeq ($(REPORT_LEVEL),$(TOP))
+	DATABASE=$(TOP_DIR)/final.odb OUT=$(SIM_DIR)/$(TOP).chains.svh PARTITION_CHAINS=$(SIM_DIR)/$(PORT).chains.svh \
+	  $(call run_session,scripts/scan_chains.tcl,$(SIM_DIR),$(TOP)_chains) || { tail -5 $(SIM_DIR)/$(TOP)_chains.log; exit 1; }
+	grep -E '^scan chain' $(SIM_DIR)/$(TOP)_chains.log
+endif
+
+scan-shift-sim: $(SIM_DIR)/cells.v scan-chains
+	$(call gate_simulate,+incdir+$(SIM_DIR) $(GATE_FILES) scripts/scan_shift_driver.sv scripts/scan_shift_port_tb.sv,scan_shift_port_tb,,$(SIM_DIR)/scan_shift_$(PORT).log)
+	grep -E '^chain' $(SIM_DIR)/scan_shift_$(PORT).log
+ifeq ($(REPORT_LEVEL),$(TOP))
+	$(call gate_simulate,+incdir+$(SIM_DIR) $(GATE_FILES) $(TOP_DIR)/final.v $(MACRO_MODELS) scripts/scan_shift_driver.sv scripts/scan_shift_top_tb.sv,scan_shift_top_tb,,$(SIM_DIR)/scan_shift_$(TOP).log)
+	grep -E '^chain' $(SIM_DIR)/scan_shift_$(TOP).log
+endif
+
+# the top runs as its routed netlist once there is one, before that as its rtl around the partition's netlist
+reset-xcheck: $(SIM_DIR)/cells.v
+	$(call gate_simulate,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,,$(SIM_DIR)/reset_xcheck_$(PORT).log)
+	$(call gate_simulate,$(GATE_FILES) $(TOP_NETLIST_FILES) $(MACRO_MODELS) scripts/reset_xcheck_top_tb.sv,reset_xcheck_top_tb,,$(SIM_DIR)/reset_xcheck_$(TOP).log)
+	@echo "reset-xcheck: $(PORT) netlist and $(if $(filter $(TOP),$(REPORT_LEVEL)),$(TOP) netlist,$(TOP) rtl around the $(PORT) netlist) pass"
+
+# each report refuses its bad input
+report-cases: $(SIM_DIR)/cells.v
+	mkdir -p $(CASE_DIR)
+	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/flat_timing_tight.sdc \
+	  $(call run_session,scripts/flat_timing.tcl,$(CASE_DIR),flat_timing)
+	grep -E '^flat timing' $(CASE_DIR)/flat_timing.log
+	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/cross_clock_false.sdc \
+	  $(call run_session,scripts/cross_clock.tcl,$(CASE_DIR),cross_clock)
+	grep -E '^fail' $(CASE_DIR)/cross_clock.log
+	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/insertion_late.sdc \
+	  $(call run_session,scripts/insertion.tcl,$(CASE_DIR),insertion)
+	grep -E '^fail' $(CASE_DIR)/insertion.log
+	! LEVEL=$(PORT) PORT_DEF=tests/cases/vt_slvt.def $(call run_session,scripts/vt_report.tcl,$(CASE_DIR),vt)
+	grep -E '^fail' $(CASE_DIR)/vt.log
+	! PORT_DEF=tests/cases/utilization_sparse.def $(call run_session,scripts/utilization_report.tcl,$(CASE_DIR),utilization)
+	grep -E '^utilization' $(CASE_DIR)/utilization.log
+	cp tests/cases/scan_chains_short.svh $(CASE_DIR)/$(PORT).chains.svh
+	$(call gate_simulate_fails,+incdir+$(CASE_DIR) $(GATE_FILES) scripts/scan_shift_driver.sv scripts/scan_shift_port_tb.sv,scan_shift_port_tb,,$(CASE_DIR)/scan_shift.log)
+	$(call gate_simulate_fails,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,$$(cat tests/cases/reset_xcheck_no_start.args),$(CASE_DIR)/reset_xcheck.log)
+
+reports: flat-timing cross-clock-report insertion-report scan-shift-sim reset-xcheck vt-report utilization-report
+
+FORCE:
+
+.PHONY: flat-timing cross-clock-report insertion-report vt-report utilization-report scan-chains \
+  scan-shift-sim reset-xcheck report-cases reports FORCE
