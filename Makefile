@@ -45,11 +45,17 @@ $(PORT_DIR)/place.odb: $(PORT_DIR)/scan.odb $(PORT_SDC) flow/$(PORT)/place.tcl
 	grep -E '^(tns|wns|worst slack)' $(PORT_DIR)/place.log
 	grep -E '^(M3|M5) +[0-9]+ +[0-9]+ +[0-9.]+%' $(PORT_DIR)/place.log
 
-# one corner a session
-$(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/place.odb flow/$(PORT)/abstract.tcl
+# one corner a session, from the routed partition
+$(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/final.odb flow/$(PORT)/abstract.tcl
 	CORNER=SS $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
 	CORNER=TT $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_typical)
 	CORNER=FF $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
+
+# the same views from the placed partition, so that CI can place the top without routing the partition
+views-placed: $(PORT_DIR)/place.odb flow/$(PORT)/abstract.tcl
+	STAGE=place CORNER=SS $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
+	STAGE=place CORNER=TT $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_typical)
+	STAGE=place CORNER=FF $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
 
 equivalence-port: $(PORT_DIR)/place.odb
 	$(call equivalence,$(PORT),$(PORT_DIR),$(PORT_LIST),$(PORT_DIR)/place.v)
@@ -114,7 +120,8 @@ ci: tools-present
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/$(TOP)_function
 	$(MAKE) bench
 	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) views-placed
+	$(MAKE) -o $(PORT_DIR)/$(PORT).lef early
 	@echo "ci: 10 passed, 0 failed"
 
 clean-port:
@@ -123,7 +130,60 @@ clean-port:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-.PHONY: bench all synth-port floorplan-port scan-port place-port abstract-port equivalence-port \
+.PHONY: bench views-placed all synth-port floorplan-port scan-port place-port abstract-port equivalence-port \
   synth-top floorplan-top place-top floorplan-check floorplan-check-top floorplan-check-case \
   ci-flow early ci clean-port clean-top
 .DELETE_ON_ERROR:
+
+# partition back end
+stitch-port: $(PORT_DIR)/stitch.odb
+cts-port: $(PORT_DIR)/cts.odb
+route-port: $(PORT_DIR)/route.odb
+eco-port: $(PORT_DIR)/eco.odb
+final-port: $(PORT_DIR)/final.odb
+gds-port: $(PORT_DIR)/final.gds
+
+# repair runs at the slow and the fast corner together
+REPAIR_CORNERS := CORNERS="slow fast"
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+GDS_CELLS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(PORT_DIR)/stitch.odb: $(PORT_DIR)/place.odb $(PORT_SDC) flow/$(PORT)/stitch.tcl
+	$(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/stitch.tcl,$(PORT_SDC),stitch)
+	grep -E '^(scan chain|lockup latches)' $(PORT_DIR)/stitch.log
+
+$(PORT_DIR)/cts.odb: $(PORT_DIR)/stitch.odb $(PORT_SDC) flow/$(PORT)/cts.tcl
+	$(REPAIR_CORNERS) $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/cts.tcl,$(PORT_SDC),cts)
+	grep -E 'pad buffers|^(mean arrival|worst slack|slvt)' $(PORT_DIR)/cts.log
+
+# global route must end without overflow and detailed route without violations
+$(PORT_DIR)/route.odb: $(PORT_DIR)/cts.odb $(PORT_SDC) flow/$(PORT)/route.tcl
+	$(REPAIR_CORNERS) $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/route.tcl,$(PORT_SDC),route)
+	grep -A10 'GRT-0096' $(PORT_DIR)/route.log | grep -E '^Total'
+	grep 'DRT-0199' $(PORT_DIR)/route.log | tail -1 | grep -E '= 0\.?$$'
+
+$(PORT_DIR)/eco.odb: $(PORT_DIR)/route.odb $(PORT_SDC) flow/$(PORT)/eco.tcl
+	$(REPAIR_CORNERS) $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/eco.tcl,$(PORT_SDC),eco)
+	grep -E '^(extracted|eco:)' $(PORT_DIR)/eco.log
+
+$(PORT_DIR)/final.def $(PORT_DIR)/final.v $(PORT_DIR)/final.spef: $(PORT_DIR)/final.odb
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/eco.odb $(PORT_SDC) flow/$(PORT)/finish.tcl
+	$(REPAIR_CORNERS) $(call layout,$(PORT),$(PORT_DIR),flow/$(PORT)/finish.tcl,$(PORT_SDC),finish)
+	grep -E '^(tns|wns|worst slack|mean arrival|slvt)' $(PORT_DIR)/finish.log
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(PORT_DIR)/final.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd out=$@ > $(PORT_DIR)/gds.log 2>&1 || { cat $(PORT_DIR)/gds.log; exit 1; }
+	tail -1 $(PORT_DIR)/gds.log
+
+# sign-off of the routed partition, timing alone between layouts
+signoff-port-timing: $(PORT_DIR)/final.gds
+	signoff run signoff/$(PORT).toml --only slack,electrical,clocks --out build/signoff_port_timing
+
+signoff-port: $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
+	signoff run signoff/$(PORT).toml --out build/signoff_port_full
+
+.PHONY: stitch-port cts-port route-port eco-port final-port gds-port signoff-port-timing signoff-port

@@ -9,8 +9,17 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 set corner SS
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
-foreach lib [corner_libs $corner] { read_liberty $lib }
-foreach lib $macro_libs { read_liberty $lib }
+if {[info exists ::env(CORNERS)]} {
+  # slow and fast in one session, for repair
+  define_corners {*}$::env(CORNERS)
+  foreach name $::env(CORNERS) {
+    foreach lib [corner_libs [dict get {slow SS typical TT fast FF} $name]] { read_liberty -corner $name $lib }
+    foreach lib $macro_libs { read_liberty -corner $name $lib }
+  }
+} else {
+  foreach lib [corner_libs $corner] { read_liberty $lib }
+  foreach lib $macro_libs { read_liberty $lib }
+}
 set_dont_use $dont_use
 
 set_thread_count $::env(THREADS)
@@ -176,4 +185,29 @@ proc report_stage {stage} {
   report_wns -digits 3
   report_worst_slack -max -digits 3
   report_design_area
+}
+
+# insertion and skew of the functional clocks, each corner
+proc report_insertion {} {
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach clock {clk_core clk_half clk_quarter} {
+      puts "mean arrival $clock $corner [format %.1f [mean_clock_arrival $clock $corner]]"
+      report_clock_latency -clock $clock -corner $corner -digits 1
+    }
+  }
+}
+
+# share of slvt cells, taps and fill aside
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "slvt cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 }

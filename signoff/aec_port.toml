@@ -99,9 +99,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted and released at any phase and meets only the first stage of the core-domain synchronizer"
 
-# shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode scan_mode holds the synchronizer output inactive, so rst_n reaches no register but the first stage"
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"

@@ -1,11 +1,21 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/setup.tcl
 
-load_stage place
+# the routed partition, or the placed one for a top placed ahead of routing
+set stage final
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+load_stage $stage
+
 # the timing model would add the clock port's driver to every arc
 set ::env(PORT_DRIVERS) 0
-read_constraints $::env(SDC)
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  read_spef $build_dir/final.spef
+} else {
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output
 set view [dict get {SS slow TT typical FF fast} $corner]

@@ -1,0 +1,33 @@
+import sys
+
+import pya
+
+# platform layer map, LEF only for the routed DEF's vias and abstracts
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+
+# the kit's cell layouts take the place of the LEF abstracts
+libraries = []
+for path in cells.split():
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+lefdef.macro_layouts = libraries
+lefdef.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(design, options)
+
+# a cell left empty would pass for a black box at the checks
+top = layout.top_cell()
+empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.bbox().empty()]
+if empty:
+    sys.stderr.write("cells without layout: %s\n" % " ".join(sorted(empty)))
+    sys.exit(1)
+
+layout.write(out)
+print("wrote %s: top cell %s, %d cells" % (out, top.name, layout.cells()))
