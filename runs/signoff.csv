@@ -1,0 +1,19 @@
+name,figure,value
+aec_port,bench_cycles,3442
+aec_port,bench_ec_latency_cycles,6
+aec_port,bench_loop_latency_cycles,10
+aec_port,bench_symbols_per_cycle,4
+aec_port,bench_tx_latency_cycles,6
+aec_port,cell_area_um2,6213.02
+aec_port,core_area_um2,10125.5
+aec_port,die_area_um2,10574.2
+aec_port,excepted_endpoints,4
+aec_port,exceptions,8
+aec_port,hold_slack_ns,0.007535
+aec_port,max_delays_ns,1
+aec_port,period_ns,1
+aec_port,power_mw,16.0373
+aec_port,setup_slack_ns,0.003396
+aec_port,synth_cells,38164
+aec_port,timed_endpoints,17302
+aec_port,wire_length_um,258052
