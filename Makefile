@@ -187,3 +187,35 @@ signoff-port: $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
 	signoff run signoff/$(PORT).toml --out build/signoff_port_full
 
 .PHONY: stitch-port cts-port route-port eco-port final-port gds-port signoff-port-timing signoff-port
+
+# top back end and the project's own reports
+include flow/aec_top/backend.mk
+include scripts/reports.mk
+
+# hand-off views: the top's GDS, the hardened partition with its abstract and timing views, netlists, parasitics and
+# the constraints of both levels by mode
+HANDOFF_DIR := build/handoff
+
+handoff: $(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
+	mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(PORT_DIR)/final.gds $(HANDOFF_DIR)/$(PORT).gds
+	cp $(PORT_DIR)/final.v $(HANDOFF_DIR)/$(PORT).v
+	cp $(PORT_DIR)/final.spef $(HANDOFF_DIR)/$(PORT).spef
+	cp $(PORT_DIR)/$(PORT).lef $(PORT_DIR)/$(PORT)_slow.lib $(PORT_DIR)/$(PORT)_typical.lib $(PORT_DIR)/$(PORT)_fast.lib \
+	  $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
+# every level from the sources to GDS, the sign-off command on both, and the project's own reports
+signoff:
+	$(MAKE) gds-port abstract-port
+	signoff run signoff/$(PORT).toml --out build/signoff_port_full
+	$(MAKE) gds-top
+	signoff run signoff/$(TOP).toml --out build/signoff_top_full
+	$(MAKE) reports report-cases
+	$(MAKE) handoff
+
+.PHONY: handoff signoff

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
   if {[regexp {port_logic\[(\d)\]\.window\[(\d)\]\.u_bank_(even|odd)} $plain -> port window side]} {
-    set x [expr {[lindex $partition_x $port] + $pair_start + (1 - $window) * (2 * $bank_width + $pair_channel)}]
+    set x [expr {[lindex $partition_x $port] + $pair_start + (1 - $window) * (2 * $bank_width + $pair_channel + $pair_gap)}]
     if {$side eq "even"} {
       place_macro -macro_name $name -location [list [on_sites $x] $bank_y] -orientation MY
     } else {
@@ -94,13 +94,17 @@ foreach index {0 1 2 3} {
 set clock_x [expr {[lindex $partition_x 1] + $partition_width + $partition_gap / 2}]
 place_pin_row clk_core $pin_layer bottom $clock_x $pin_pitch
 
-# north pins, each port's symbols and residual over its partition, registers, resets and scan at the middle
+# north pins, each port's symbols, residual and scan chains over its partition, the top's own chains, registers and
+# resets at the middle
 foreach index {0 1 2 3} {
-  set data [concat [port_bits sym_p$index*] [port_bits res_p$index*]]
+  set chains [lmap bit {0 1 2 3} { expr {4 * $index + $bit} }]
+  set data [concat [lmap bit $chains { string cat "scan_in\[$bit\]" }] [port_bits sym_p$index*] [port_bits res_p$index*] \
+    [lmap bit $chains { string cat "scan_out\[$bit\]" }]]
   set start [expr {[lindex $partition_x $index] + ($partition_width - ([llength $data] - 1) * $pin_pitch) / 2}]
   place_pin_row $data $pin_layer top $start $pin_pitch
 }
-set middle [concat [port_bits scan_in*] rst_n axi_rst_n div_start scan_clk scan_mode scan_en [port_bits s_axi_*] [port_bits scan_out*]]
+set middle [concat {scan_in[16]} {scan_in[17]} rst_n axi_rst_n div_start scan_clk scan_mode scan_en [port_bits s_axi_*] \
+  {scan_out[16]} {scan_out[17]}]
 set start [expr {$die_width / 2 - ([llength $middle] - 1) * $pin_pitch / 2}]
 place_pin_row $middle $pin_layer top $start $pin_pitch
 

@@ -1,0 +1,36 @@
+import sys
+
+import pya
+
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+
+libraries = []
+for path in cells.split():
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+lefdef.macro_layouts = libraries
+lefdef.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(design, options)
+
+# only the named memories may stay without layout
+top = layout.top_cell()
+allowed = set(empty.split())
+missing = sorted(
+    cell.name
+    for cell in layout.each_cell()
+    if cell.cell_index() != top.cell_index() and cell.bbox().empty() and cell.name not in allowed
+)
+if missing:
+    sys.stderr.write("cells without layout: %s\n" % " ".join(missing))
+    sys.exit(1)
+
+layout.write(out)
+print("wrote %s: top cell %s, %d cells" % (out, top.name, layout.cells()))
