@@ -17,6 +17,9 @@ t3        1db4d8e     aec_top      global placement, in CI          -523.0     -
 ci1       1db4d8e     both         the whole CI from a clean clone  -          -           -      -             -      -
 r1        77abc3b     aec_port     final, GDS                       +2.8       0           +9.3   0             0      6,248 um2
 so1       77abc3b     aec_port     whole sign-off: SIGNOFF PASS     +3.4       0           +7.5   -             0      6,213 um2
+r2        1fd7db7     aec_top      final, GDS                       0 (+32.5)  0           +7.4   0             0      75,437 um2
+so2       1fd7db7     aec_top      whole sign-off, IR drop open     0          0           +6.6   -             0      75,437 um2
+rp        1fd7db7     both         own reports on the routed top    -13.8      -           -216.6 -             -      -
 b1        9872e30     aec_top      testbench, 9 runs                -          -           -      -             -      -
 m1        9872e30     aec_top      mutants                          -          -           -      -             -      -
 m2        48b90d8     aec_top      mutants                          -          -           -      -             -      -
@@ -35,7 +38,12 @@ Records:
 - ``ci.rst``: ci1
 - ``backend_port.rst``: r1
 - ``signoff_port.rst``: so1
+- ``backend_top.rst``: r2
+- ``signoff_top.rst``: so2
+- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst``: the reports of run rp
 - ``function.rst``: b1 and m1 to m5
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
-p1 by ``scripts/layout_image.tcl`` in OpenROAD.
+p1, and ``aec_top_final.png`` and ``aec_port_final.png`` from the final DEF files of runs r2 and r1, by
+``scripts/layout_image.tcl`` in OpenROAD. For rp the WNS and hold columns are the flat timing's port paths; its
+register paths meet.
