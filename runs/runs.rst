@@ -5,28 +5,28 @@ Every run that decided something, in order. Slack figures are at the SS corner w
 uncertainty, on ideal clocks before the clock tree. Hold is not judged before the clock tree. DRC is not judged before
 routing. A dash means the stage does not give the figure.
 
-========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
-run       commit      level        stage reached                    WNS (ps)   TNS (ps)    hold   overflow      DRC    area
-========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
-s1        4b05917     aec_port     synthesis, ``FAR_TAPS`` 16       -          -           -      -             -      44,075 cells
-s2        38e2a4f     aec_port     synthesis, ``FAR_TAPS`` 12       -          -           -      -             -      38,164 cells
-p1        38e2a4f     aec_port     global placement                 0 (+20.5)  0           -      0 (M3, M5)    -      59.8%
-t1        38e2a4f     aec_top      global placement                 -287.9     -806.8      -      -             -      549.99 x 137.16
-t2        d441892     aec_top      global placement                 -164.8     -412.8      -      -             -      549.99 x 137.16
-t3        1db4d8e     aec_top      global placement, in CI          -523.0     -1,492.1    -      -             -      549.99 x 137.16
-ci1       1db4d8e     both         the whole CI from a clean clone  -          -           -      -             -      -
-r1        77abc3b     aec_port     final, GDS                       +2.8       0           +9.3   0             0      6,248 um2
-so1       77abc3b     aec_port     whole sign-off: SIGNOFF PASS     +3.4       0           +7.5   -             0      6,213 um2
-r2        1fd7db7     aec_top      final, GDS                       0 (+32.5)  0           +7.4   0             0      75,437 um2
-so2       1fd7db7     aec_top      whole sign-off, IR drop open     0          0           +6.6   -             0      75,437 um2
-rp        1fd7db7     both         own reports on the routed top    -13.8      -           -216.6 -             -      -
-b1        9872e30     aec_top      testbench, 9 runs                -          -           -      -             -      -
-m1        9872e30     aec_top      mutants                          -          -           -      -             -      -
-m2        48b90d8     aec_top      mutants                          -          -           -      -             -      -
-m3        48b90d8     aec_port     mutants                          -          -           -      -             -      -
-m4        e46820f     aec_top      mutants                          -          -           -      -             -      -
-m5        dcbc0d4     aec_port     mutants                          -          -           -      -             -      -
-========  ==========  ===========  ===============================  =========  ==========  =====  ============  =====  ==============
+========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
+run       commit      level        stage reached                    WNS (ps)   TNS (ps)    hold    overflow      DRC    area
+========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
+s1        4b05917     aec_port     synthesis, ``FAR_TAPS`` 16       -          -           -       -             -      44,075 cells
+s2        38e2a4f     aec_port     synthesis, ``FAR_TAPS`` 12       -          -           -       -             -      38,164 cells
+p1        38e2a4f     aec_port     global placement                 0 (+20.5)  0           -       0 (M3, M5)    -      59.8%
+t1        38e2a4f     aec_top      global placement                 -287.9     -806.8      -       -             -      549.99 x 137.16
+t2        d441892     aec_top      global placement                 -164.8     -412.8      -       -             -      549.99 x 137.16
+t3        1db4d8e     aec_top      global placement, in CI          -523.0     -1,492.1    -       -             -      549.99 x 137.16
+ci1       1db4d8e     both         the whole CI from a clean clone  -          -           -       -             -      -
+r1        77abc3b     aec_port     final, GDS                       +2.8       0           +9.3    0             0      6,248 um2
+so1       77abc3b     aec_port     whole sign-off: SIGNOFF PASS     +3.4       0           +7.5    -             0      6,213 um2
+r2        1fd7db7     aec_top      final, GDS                       0 (+32.5)  0           +7.4    0             0      75,437 um2
+so2       1fd7db7     aec_top      whole sign-off, IR drop open     0          0           +6.6    -             0      75,437 um2
+rp        1fd7db7     both         own reports on the routed top    -13.8      -           -216.6  -             -      -
+b1        9872e30     aec_top      testbench, 9 runs                -          -           -       -             -      -
+m1        9872e30     aec_top      mutants                          -          -           -       -             -      -
+m2        48b90d8     aec_top      mutants                          -          -           -       -             -      -
+m3        48b90d8     aec_port     mutants                          -          -           -       -             -      -
+m4        e46820f     aec_top      mutants                          -          -           -       -             -      -
+m5        dcbc0d4     aec_port     mutants                          -          -           -       -             -      -
+========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
 partition's placed utilization or the top's die in um.
