@@ -21,3 +21,7 @@ early checks, ``aec_top`` on its placed DEF               SIGNOFF PARTIAL, 5 gro
 
 The early check of the top read 14,176 timed endpoints, 10 exceptions and 3 multicycles (the ``res`` pairs and their
 reasons). The top's placement slack is reported, not judged, in CI.
+
+The same script passed again from a clean clone of commit 62891ac, which holds both back ends, the report scripts and
+``make signoff`` (run ci2): ``ci: 10 passed, 0 failed``. CI still places the top on views written from the placed
+partition, so it does not route.

@@ -15,6 +15,7 @@ t1        38e2a4f     aec_top      global placement                 -287.9     -
 t2        d441892     aec_top      global placement                 -164.8     -412.8      -       -             -      549.99 x 137.16
 t3        1db4d8e     aec_top      global placement, in CI          -523.0     -1,492.1    -       -             -      549.99 x 137.16
 ci1       1db4d8e     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci2       62891ac     both         the whole CI from a clean clone  -          -           -       -             -      -
 r1        77abc3b     aec_port     final, GDS                       +2.8       0           +9.3    0             0      6,248 um2
 so1       77abc3b     aec_port     whole sign-off: SIGNOFF PASS     +3.4       0           +7.5    -             0      6,213 um2
 r2        1fd7db7     aec_top      final, GDS                       0 (+32.5)  0           +7.4    0             0      75,437 um2
@@ -35,7 +36,7 @@ Records:
 
 - ``sizing.rst``: s1 and s2, the choice of ``FAR_TAPS`` and the partition outline
 - ``placement.rst``: p1, t1, t2 and t3
-- ``ci.rst``: ci1
+- ``ci.rst``: ci1 and ci2
 - ``backend_port.rst``: r1
 - ``signoff_port.rst``: so1
 - ``backend_top.rst``: r2
