@@ -21,6 +21,7 @@ so1       77abc3b     aec_port     whole sign-off: SIGNOFF PASS     +3.4       0
 r2        1fd7db7     aec_top      final, GDS                       0 (+32.5)  0           +7.4    0             0      75,437 um2
 so2       1fd7db7     aec_top      whole sign-off, IR drop open     0          0           +6.6    -             0      75,437 um2
 rp        1fd7db7     both         own reports on the routed top    -13.8      -           -216.6  -             -      -
+r3        9174fa8     aec_top      final on a copy, third grid      0          0           +7.4    0             0      75,437 um2
 b1        9872e30     aec_top      testbench, 9 runs                -          -           -       -             -      -
 m1        9872e30     aec_top      mutants                          -          -           -       -             -      -
 m2        48b90d8     aec_top      mutants                          -          -           -       -             -      -
@@ -40,7 +41,7 @@ Records:
 - ``backend_port.rst``: r1
 - ``signoff_port.rst``: so1
 - ``backend_top.rst``: r2
-- ``signoff_top.rst``: so2
+- ``signoff_top.rst``: so2 and r3
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst``: the reports of run rp
 - ``function.rst``: b1 and m1 to m5
 

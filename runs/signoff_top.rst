@@ -22,5 +22,32 @@ over the banks' M4 stripes, so a bank reaches the M7 straps through few vias; ev
 47 mV. Two grid changes failed (``backend_top.rst``). The next attempt is M6 stripes in the memory grid with the vias
 between M6 and M7 placed by one grid only, and a feed pattern from the chip's real bumps.
 
-A second whole run was started with ``--record`` on the configuration with the crossing entries and the pending row;
-its verdict is recorded in ``signoff.csv`` when it completes.
+The second whole run, with the crossing entries and the pending row, recorded its figures in ``signoff.csv``::
+
+    OPEN  ir           0 of 2 items passed
+    SIGNOFF OPEN aec_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Third attempt at the drop (run r3)
+----------------------------------
+
+The core grid now carries M6 and M7 straps of 0.544 um, the widest the kit allows, at a 2.16 um pitch, joined by cuts
+at 80 nm, about 7 by 7 on each crossing. M5 over the banks is denser, and the memory grid has no M6 of its own, so only
+the core grid places vias between M6 and M7 and the spacing faults of the earlier try do not arise. The top flow was
+rerun by hand on a copy, from the floorplan to the GDS, and the drop was solved with the sign-off's solver, layer
+resistances, feed points and instance powers, a setup that reproduces the sign-off's 15.78% and 17.23% on run r2.
+
+=========================================  =====================  =====================
+layout                                     VDD                    VSS
+=========================================  =====================  =====================
+r2, signed off                             15.78% (110 mV)        17.23% (121 mV)
+r3, routed copy                            3.79% (26.5 mV)        4.01% (28.1 mV)
+r3 floorplan, solid M6 and M7              2.73%                  2.79%
+the same with a feed point on every strap  1.55%                  2.09%
+=========================================  =====================  =====================
+
+The routed copy had no overflow and no router violation, the V6 and V7 rules of the sign-off's deck found nothing on
+its GDS, and both nets are in one piece. The denser metal cost timing room: insertion to ``clk_core`` flops rose from
+505 to 552 ps at SS (limit 590), setup needed repair after extraction, and SLVT rose from 13.4% to 17.2%. No sign-off
+was run on r3, and the signed-off layout of record is still r2. The remaining drop comes from the current spreading
+out of the feed points assumed on M7; 2% needs the chip's real bump pattern, or a supply layer above M7, which the
+limits exclude. The miss stays open with these figures.
