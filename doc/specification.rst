@@ -530,9 +530,15 @@ outline and are recomputed with it.
 Power
 -----
 
-The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over
-the whole die, a M5 grid over the banks' M4 supply stripes, and M6 to M7 vias at the kit's cut pitch. The chip feeds the
-top at points on its M7 straps.
+The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top meshes M6 and M7
+over the whole die with straps of 0.544 um, the widest the kit allows, at a 2.16 um pitch, joined by cuts at 80 nm, and
+adds a dense M5 grid over the banks' M4 supply stripes. Only the core grid places vias between M6 and M7, because two
+grids that place vias on one crossing break the cut spacing. The chip feeds the top at points on its M7 straps, which
+the sign-off configuration lists; their pattern is an assumption until the chip's bumps are known.
+
+The sign-off counts each memory at its Liberty power and the planned figure together (about 8.5 mW a bank), and each
+partition at the power of its own run. With the assumed feed points the top's drop is about 4%, against its 2%, and
+most of it is current spreading out of the feed points, so the limit needs the chip's real bump pattern.
 
 The static drop of 3% per rail (18.9 mV at 0.63 V) is split between the levels, because the drop inside a partition
 adds to the drop in the top that feeds its pins. The partition is allowed 1% (6.3 mV) from its M6 pins to its cells, and
