@@ -537,7 +537,8 @@ grids that place vias on one crossing break the cut spacing. The chip feeds the 
 the sign-off configuration lists; their pattern is an assumption until the chip's bumps are known.
 
 The sign-off counts each memory at its Liberty power and the planned figure together (about 8.5 mW a bank), and each
-partition at the power of its own run. With the assumed feed points the top's drop is about 4%, against its 2%, and
+partition at the power of its own run. With the assumed feed points the top's drop was 4.0% on a routed copy (run r3),
+against its 2%, and
 most of it is current spreading out of the feed points, so the limit needs the chip's real bump pattern.
 
 The static drop of 3% per rail (18.9 mV at 0.63 V) is split between the levels, because the drop inside a partition
