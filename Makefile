@@ -210,12 +210,15 @@ handoff: $(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
 	ls $(HANDOFF_DIR)
 
 # every level from the sources to GDS, the sign-off command on both, and the project's own reports
+# Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 signoff:
 	$(MAKE) gds-port abstract-port
-	signoff run signoff/$(PORT).toml --out build/signoff_port_full
 	$(MAKE) gds-top
-	signoff run signoff/$(TOP).toml --out build/signoff_top_full
-	$(MAKE) reports report-cases
-	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/$(PORT).toml --out build/signoff_port_full || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff_top_full || status=1; \
+	$(MAKE) -k reports report-cases || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 .PHONY: handoff signoff
