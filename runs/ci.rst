@@ -25,3 +25,13 @@ reasons). The top's placement slack is reported, not judged, in CI.
 The same script passed again from a clean clone of commit 62891ac, which holds both back ends, the report scripts and
 ``make signoff`` (run ci2): ``ci: 10 passed, 0 failed``. CI still places the top on views written from the placed
 partition, so it does not route.
+
+CI passed a third time from a clean clone of commit 9174fa8, which carries the top's third grid (run ci3):
+``ci: 10 passed, 0 failed``.
+
+``make signoff`` was run once from a clean clone of commit 62891ac (run ms1). It rebuilt the partition from its
+sources to GDS and its whole sign-off gave ``SIGNOFF PASS aec_port: 27 passed``, with ``PASS record 20 of 20 items``,
+so the rebuild reproduced the recorded figures. It then rebuilt the top to GDS and began the top's whole sign-off,
+whose record check could not match, since that clone held no recorded row for the top yet; that run stopped the target
+before the reports, which is why the target now runs every step before it fails. The reports ran in the working build
+as run rp.
