@@ -22,11 +22,16 @@ lefdef.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(design, options)
 
-# a cell left empty would pass for a black box at the checks
+# a cell left empty would pass for a black box at the checks, so only the memories named in empty may stay so
 top = layout.top_cell()
-empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.bbox().empty()]
-if empty:
-    sys.stderr.write("cells without layout: %s\n" % " ".join(sorted(empty)))
+allowed = set(globals().get("empty", "").split())
+missing = sorted(
+    cell.name
+    for cell in layout.each_cell()
+    if cell.cell_index() != top.cell_index() and cell.bbox().empty() and cell.name not in allowed
+)
+if missing:
+    sys.stderr.write("cells without layout: %s\n" % " ".join(missing))
     sys.exit(1)
 
 layout.write(out)

@@ -40,8 +40,8 @@ TOP_GDS_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
 TOP_GDS_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds) \
   $(PORT_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds flow/$(TOP)/merge.py
-	klayout -zz -r flow/$(TOP)/merge.py -rd design=$(TOP_DIR)/final.def -rd lefs="$(TOP_GDS_LEFS)" \
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(TOP_DIR)/final.def -rd lefs="$(TOP_GDS_LEFS)" \
 	  -rd cells="$(TOP_GDS_CELLS)" -rd empty="fakeregfile_64x64 fakeram7_64x21" \
 	  -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out=$@ > $(TOP_DIR)/gds.log 2>&1 \
 	  || { cat $(TOP_DIR)/gds.log; exit 1; }
