@@ -38,3 +38,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: 58% utilization of the placed cells, width 1.5 times height
+[[goal]]
+figure = "die_area_um2"
+max = 10600

@@ -13,9 +13,11 @@ ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail;
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# The specification's memory power is added to the kit views' own clock-pin energy,
+# so each memory counts at more than the 3 mW and 1 mW that the specification assumes.
 [power.macro_mw]
-fakeregfile_64x64 = 3.0        # history bank, as the specification assumes
-fakeram7_64x21 = 1.0           # tap store, as the specification assumes
+fakeregfile_64x64 = 3.0        # history bank
+fakeram7_64x21 = 1.0           # tap store
 
 # functional mode: clk_core at the mid south edge, clk_half divided at the top for AXI4-Lite
 [[timing.clock]]
@@ -81,3 +83,8 @@ max = 0
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 16
+
+# outline at RTL freeze: four partitions 12 um apart, the bank row behind them, the north band
+[[goal]]
+figure = "die_area_um2"
+max = 75500
