@@ -211,3 +211,75 @@ proc report_vt_share {} {
   }
   puts [format "slvt cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 }
+
+# global route with repair on the routes, which stops on overflow
+proc route_and_repair {} {
+  set report $::build_dir/route.congestion.rpt
+  global_route -congestion_report_file $report -verbose
+
+  estimate_parasitics -global_routing
+  report_tns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $report
+
+  # The kit's LEF has no antenna rules, so both calls are expected to find nothing.
+  repair_antennas -jumper_only
+  check_antennas -report_file $::build_dir/route.antenna.rpt
+
+  estimate_parasitics -global_routing
+  report_stage global_route
+}
+
+# detailed route between M2 and the top of the signal layers
+proc route_detailed {report} {
+  regexp {M\d+$} $::signal_layers top_layer
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+}
+
+# timing on extracted wires, with the level's clock report
+proc extract_and_report {stage clock_report} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build_dir/$stage.spef
+  read_spef $::build_dir/$stage.spef
+  report_stage $stage
+  report_worst_slack -min -digits 3
+  $clock_report
+  list [sta::worst_slack -max] [sta::worst_slack -min]
+}
+
+# repair on extracted wires where the routed database misses, then route the touched nets again
+proc eco_repair {clock_report} {
+  lassign [extract_and_report eco_before $clock_report] setup hold
+  puts "extracted: setup [format %.3f $setup], hold [format %.3f $hold]"
+
+  # A latch that borrows time reads a slack of zero, which can print as a rounding error below it.
+  if {$setup > -0.001 && $hold > -0.001} {
+    # The routed database is copied on file, because extraction drops the router's patches from the one in memory.
+    foreach suffix {odb def} {
+      file copy -force $::build_dir/route.$suffix $::build_dir/eco.$suffix
+      file mtime $::build_dir/eco.$suffix [clock seconds]
+    }
+    puts "eco: no violation, routed database taken over"
+    return
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  route_detailed $::build_dir/eco.drc.rpt
+
+  save_stage eco
+
+  lassign [extract_and_report eco_after $clock_report] setup hold
+  puts "eco: extracted after repair, setup [format %.3f $setup], hold [format %.3f $hold]"
+}
