@@ -112,17 +112,23 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 	signoff run signoff/$(PORT).toml --early $(PORT_DIR)/place.def --out build/ci/$(PORT)_early
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out build/ci/$(TOP)_early
 
-# the README's test command: function checks of both levels, the testbench in the four-state simulator, the
-# partition's flow through global placement with its equivalence and floorplan checks, and the early constraint checks
-# of both levels
+# the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
+# the partition's flow through global placement with its equivalence and floorplan checks, and the early constraint
+# checks of both levels
+CI_CHECKS := lock,design,bench,mutants,coverage
+
 ci: tools-present
-	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants --out build/ci/$(PORT)_function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/$(TOP)_function
+	signoff run signoff/$(PORT).toml --only $(CI_CHECKS) --out build/ci/$(PORT)_function
+	@echo "ci: $(PORT) sign-off checks $(CI_CHECKS) passed"
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out build/ci/$(TOP)_function
+	@echo "ci: $(TOP) sign-off checks $(CI_CHECKS) passed"
 	$(MAKE) bench
+	@echo "ci: testbench in the four-state simulator passed, $(words $(BENCH_RUNS)) runs"
 	$(MAKE) ci-flow
+	@echo "ci: $(PORT) placed, proven equal to the rtl, floorplan check passed and refused its bad case"
 	$(MAKE) views-placed
 	$(MAKE) -o $(PORT_DIR)/$(PORT).lef early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: early checks of $(PORT) and $(TOP) on their placed layouts passed"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -192,22 +198,7 @@ signoff-port: $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
 include flow/aec_top/backend.mk
 include scripts/reports.mk
 
-# hand-off views: the top's GDS, the hardened partition with its abstract and timing views, netlists, parasitics and
-# the constraints of both levels by mode
-HANDOFF_DIR := build/handoff
-
-handoff: $(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
-	mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(PORT_DIR)/final.gds $(HANDOFF_DIR)/$(PORT).gds
-	cp $(PORT_DIR)/final.v $(HANDOFF_DIR)/$(PORT).v
-	cp $(PORT_DIR)/final.spef $(HANDOFF_DIR)/$(PORT).spef
-	cp $(PORT_DIR)/$(PORT).lef $(PORT_DIR)/$(PORT)_slow.lib $(PORT_DIR)/$(PORT)_typical.lib $(PORT_DIR)/$(PORT)_fast.lib \
-	  $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+include scripts/handoff.mk
 
 # every level from the sources to GDS, the sign-off command on both, and the project's own reports
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
@@ -221,4 +212,4 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-.PHONY: handoff signoff
+.PHONY: signoff
