@@ -19,28 +19,198 @@ foreach name $clocks {
   }
 }
 
-# exceptions as the timer holds them
+# exception commands of a constraint file and the files it sources, each with the comment above it
+# A comment block may sit above a group of commands, so the walk up passes the commands of the same paragraph. A
+# bare label of a few lower-case words above the sentences is dropped.
+set kinds {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
+proc written_exceptions {path} {
+  set lines [split [read [set file [open $path]]][close $file] \n]
+  set found {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set first $index
+    set command [string trim [lindex $lines $index]]
+    while {[string index $command end] eq "\\" && $index + 1 < [llength $lines]} {
+      incr index
+      set command "[string range $command 0 end-1] [string trim [lindex $lines $index]]"
+    }
+    set command [regsub -all {\s+} $command " "]
+    if {[regexp {^source (\S+)$} $command -> name] && [file pathtype $name] eq "relative" && [file exists $name]} {
+      lappend found {*}[written_exceptions $name]
+      continue
+    }
+    if {[lindex [split $command] 0] ni $::kinds} continue
+    set reason {}
+    for {set above [expr {$first - 1}]} {$above >= 0} {incr above -1} {
+      set text [string trim [lindex $lines $above]]
+      if {$text eq ""} break
+      if {[string index $text 0] eq "#"} {
+        set reason [linsert $reason 0 [string trim [string range $text 1 end]]]
+      } elseif {[llength $reason]} {
+        break
+      }
+    }
+    set label [lindex $reason 0]
+    if {[llength $reason] > 1 && [string is lower [string index $label 0]] && [string index $label end] ne "."
+        && [llength [split $label]] <= 5} {
+      set reason [lrange $reason 1 end]
+    }
+    lappend found [list $command [join $reason " "] "$path line [expr {$first + 1}]"]
+  }
+  return $found
+}
+
+# kind, flags, value and named objects of an exception command, evaluated in this session
+proc exception_words {command} {
+  set words [uplevel #0 "list $command"]
+  set parsed [dict create kind [lindex $words 0] flags {} value "" objects {}]
+  for {set index 1} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {[regexp {^-(rise_|fall_)?(from|to|through)$|^-(group|name)$} $word]} {
+      incr index
+      set option [regsub {^-(rise_|fall_)} $word -]
+      set objects [expr {[dict exists $parsed objects $option] ? [dict get $parsed objects $option] : {}}]
+      dict set parsed objects $option [concat $objects [lindex $words $index]]
+    } elseif {[string index $word 0] eq "-"} {
+      dict lappend parsed flags $word
+    } else {
+      dict set parsed value $word
+    }
+  }
+  return $parsed
+}
+
+proc object_name {object} {
+  if {[string match *_p_Clock $object]} {
+    return [get_name $object]
+  }
+  get_full_name $object
+}
+
+# what must agree between a written exception and the one the timer holds
+proc exception_key {parsed} {
+  set names {}
+  foreach option [lsort [dict keys [dict get $parsed objects]]] {
+    lappend names $option [lsort -unique [lmap object [dict get $parsed objects $option] { object_name $object }]]
+  }
+  set checks {}
+  foreach flag [dict get $parsed flags] {
+    if {$flag in {-setup -hold}} {
+      lappend checks $flag
+    }
+  }
+  set value [dict get $parsed value]
+  list [dict get $parsed kind] [lsort $checks] [expr {$value eq "" ? "" : [format %g $value]}] $names
+}
+
+# clocks and endpoints of the paths an exception names, as this session times them
+# A partition pin is no endpoint in the flat netlist, so pins after -to are passed through instead.
+proc exception_paths {parsed} {
+  set options {}
+  set named {-from {} -to {}}
+  dict for {option objects} [dict get $parsed objects] {
+    if {$option ni {-from -to -through}} continue
+    if {[llength $objects] && [llength [lsearch -all -not $objects *_p_Clock]] == 0} {
+      dict set named $option [lsort -unique [lmap object $objects { base_clock $object }]]
+    }
+    if {$option eq "-to" && [llength [lsearch -all $objects *_p_Pin]]} {
+      set option -through
+    }
+    lappend options $option $objects
+  }
+  set launch {}
+  set capture {}
+  set endpoints {}
+  set worst {max 1e30 min 1e30}
+  foreach delay {max min} {
+    foreach path [find_timing_paths {*}$options -path_delay $delay -group_path_count 10000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {[$path is_unconstrained]} continue
+      dict set endpoints [get_full_name [$path pin]] 1
+      foreach {property side} {startpoint_clock launch endpoint_clock capture} {
+        set clock [get_property $path $property]
+        lappend $side [expr {$clock eq "" ? "none" : [base_clock $clock]}]
+      }
+      dict set worst $delay [expr {min([dict get $worst $delay], [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  foreach {option side} {-from launch -to capture} {
+    if {[llength [dict get $named $option]]} {
+      set $side [dict get $named $option]
+    }
+  }
+  set slacks [lmap delay {max min} { expr {[dict get $worst $delay] > 1e29 ? "none" : [format %.1f [dict get $worst $delay]]} }]
+  list [lsort -unique $launch] [lsort -unique $capture] [dict size $endpoints] {*}$slacks
+}
+
+# proof or testbench run behind each exception, by kind and the ports it starts from
+set resets "testbench runs reset_core and reset_axi, and the four-state reset simulation of the netlists, with the\
+  bound reaching the first synchronizer stages alone"
+set coverage [list \
+  set_multicycle_path res_p* "flat timing of res into each partition's clk_half register in this report, and the\
+    testbench run workload with lone residuals in both clk_half phases" \
+  set_max_delay *rst_n $resets \
+  set_false_path *rst_n $resets]
+
+# exceptions as the timer holds them, each matched to its written line
 write_sdc $out_dir/cross_clock.$corner.sdc
 set text [read [set file [open $out_dir/cross_clock.$corner.sdc]]][close $file]
-set exceptions {}
+set held {}
 foreach command [split [string map [list "\\\n" ""] $text] \n] {
   set command [regsub -all {\s+} [string trim $command] " "]
-  if {![regexp {^(set_false_path|set_clock_groups|set_multicycle_path|set_max_delay|set_min_delay)\M} $command -> kind]} {
+  if {[lindex [split $command] 0] in $kinds} {
+    dict set held [exception_key [exception_words $command]] $command
+  }
+}
+set written {}
+foreach entry [written_exceptions $sdc] {
+  lassign $entry command reason place
+  set parsed [exception_words $command]
+  set key [exception_key $parsed]
+  if {![dict exists $held $key]} {
+    lappend failures "$place: $command is not held by the timer"
     continue
   }
-  lappend exceptions $command
-  # an asynchronous input may keep a bound without a hold check, anything else between clocks fails
-  set from_ports [regexp {^\S+( -setup| -hold| -ignore_clock_latency)*\s+-from \[get_ports \{[^\]]*\}\]( [0-9.]+)?$} $command]
-  if {$kind eq "set_clock_groups" || ($kind in {set_false_path set_max_delay set_min_delay} && !$from_ports)} {
-    lappend failures "exception between clocks: $command"
+  dict unset held $key
+  lappend written [list $command $reason $place $parsed]
+}
+dict for {key command} $held {
+  lappend failures "the timer holds $command, which no constraint line gives"
+}
+
+set lines [list "scope [expr {$level eq {aec_top} ? {aec_top flat} : {aec_port alone}}]" {*}$reference_lines]
+foreach entry $written {
+  lassign $entry command reason place parsed
+  lassign [exception_paths $parsed] launch capture endpoints setup hold
+  set covered ""
+  set starts [concat {*}[dict values [dict filter [dict get $parsed objects] key -from]]]
+  set names [lmap object $starts { object_name $object }]
+  foreach {kind pattern text} $coverage {
+    if {$kind eq [dict get $parsed kind] && [llength $names] && [llength [lsearch -all -not $names $pattern]] == 0} {
+      set covered $text
+    }
+  }
+  lappend lines "exception [list $command $reason $launch $capture $endpoints $setup $hold $covered]"
+  puts "exception $corner: $command, launch [join $launch /], capture [join $capture /], $endpoints endpoints,\
+    setup $setup ps, hold $hold ps"
+  if {$reason eq ""} {
+    lappend failures "$place: $command has no written reason"
+  }
+  if {$covered eq ""} {
+    lappend failures "$place: no proof or testbench run covers $command"
+  }
+  if {$launch eq {} || $capture eq {}} {
+    lappend failures "$place: $command names no timed path, so its clocks are unknown"
+  }
+  foreach from $launch {
+    foreach to $capture {
+      if {$from ne $to && $from in $clocks && $to in $clocks} {
+        lappend failures "$place: $command lies between $from and $to"
+      }
+    }
   }
 }
 
 # endpoints and worst slack of each ordered pair
-set lines [list "scope [expr {$level eq {aec_top} ? {aec_top flat} : {aec_port alone}}]"]
-foreach exception $exceptions {
-  lappend lines "exception $exception"
-}
 foreach from $clocks {
   foreach to $clocks {
     if {![dict exists $members $from] || ![dict exists $members $to]} continue

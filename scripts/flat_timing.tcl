@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load_level.tcl
 
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+# adding zero turns a negative zero into zero
+set setup [expr {[sta::worst_slack -max] + 0.0}]
+set hold [expr {[sta::worst_slack -min] + 0.0}]
 foreach value [list $setup $hold] {
   if {abs($value) > 1e6} {
     error "no timed path in $mode at $corner"
@@ -20,16 +21,74 @@ foreach delay {max min} {
   lappend internal [sta::time_sta_ui [$path slack]]
 }
 
+# launch and capture clock latency of a path, in ps
+# An input port launches at the reference register of its clock, a register at its own clock pin.
+proc path_latencies {path delay} {
+  set start [$path startpoint]
+  set pins {}
+  if {[dict exists $::inputs [get_full_name $start]]} {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ne "" && [dict exists $::references [get_name $clock]]} {
+      set pins [get_pins [lindex [dict keys [dict get $::references [get_name $clock]]] 0]]
+    }
+  } else {
+    foreach pin [get_pins -of_objects [$start instance] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set launch none
+  foreach pin $pins {
+    set arrival [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $delay]
+    set launch [format %.1f [ps [$arrival arrival]]]
+  }
+  list $launch [format %.1f [expr {[ps [$path target_clk_arrival]] - [ps [$path target_clk_time]]}]]
+}
+
+# paths from and to ports
+set inputs {}
+foreach port [all_inputs] {
+  dict set inputs [get_full_name $port] 1
+}
+set port_slack {}
+set port_failures {}
+foreach delay {max min} {
+  set worst 1e30
+  foreach {option objects} [list -from [all_inputs] -to [all_outputs]] {
+    foreach path [find_timing_paths $option $objects -path_delay $delay -group_path_count 10 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        lassign [path_latencies $path $delay] launch capture
+        lappend port_failures [format "%s path %s to %s, slack %.1f ps, launch clock latency %s ps, capture %s ps" \
+          [dict get {max setup min hold} $delay] [get_full_name [$path startpoint]] [get_full_name [$path pin]] \
+          $slack $launch $capture]
+      }
+    }
+  }
+  if {$worst > 1e29} {
+    error "no port path in $mode at $corner"
+  }
+  lappend port_slack $worst
+}
+
 set report $out_dir/flat_timing.$mode.$corner.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 3 > $report
 report_checks -path_delay min -format full_clock_expanded -digits 3 >> $report
 report_tns -digits 3 >> $report
 
 set scope [expr {$level eq "aec_top" ? "aec_top with [llength $partitions] partitions" : "aec_port alone"}]
-set lines [list "scope $scope" [format "setup %.1f" $setup] [format "hold %.1f" $hold] \
-  [format "register setup %.1f" [lindex $internal 0]] [format "register hold %.1f" [lindex $internal 1]]]
+set lines [list "scope $scope" {*}$reference_lines [format "setup %.1f" $setup] [format "hold %.1f" $hold] \
+  [format "register setup %.1f" [lindex $internal 0]] [format "register hold %.1f" [lindex $internal 1]] \
+  [format "port setup %.1f" [lindex $port_slack 0]] [format "port hold %.1f" [lindex $port_slack 1]]]
+foreach failure $port_failures {
+  lappend lines "fail $failure"
+  puts "fail: $failure"
+}
 write_record flat_timing.$mode.$corner.txt $lines
-puts "flat timing $mode $corner, $scope: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps, between registers [format "%.1f and %.1f" {*}$internal] ps"
+set summary "worst setup %.1f ps, worst hold %.1f ps, between registers %.1f and %.1f ps, at ports %.1f and %.1f ps"
+puts [format "flat timing %s %s, %s: $summary" $mode $corner $scope $setup $hold {*}$internal {*}$port_slack]
 if {$setup < 0 || $hold < 0} {
   error "negative slack in $mode at $corner"
 }

@@ -21,25 +21,37 @@ proc group_of {name} {
   return [expr {$::level eq "aec_top" ? "top" : "aec_port"}]
 }
 
-# clock sinks: edge-triggered flops and memory clock pins
-# Divider flops sit at the clock pin by design and lockup latches only serve shift, so both are left out and counted.
-set arrivals {}
-set dividers 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[string match *_divider* [get_full_name $cell]]
-      || 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
-    incr dividers
-    continue
-  }
+proc sink_clock {pin} {
   set pin_clocks [get_property $pin clocks]
   if {[llength $pin_clocks] != 1} {
-    lappend failures "[get_full_name $pin] has [llength $pin_clocks] clocks"
+    lappend ::failures "[get_full_name $pin] has [llength $pin_clocks] clocks"
+    return ""
+  }
+  lindex $pin_clocks 0
+}
+
+# clock sinks: edge-triggered flops and memory clock pins
+# Divider flops and lockup latches keep rows of their own outside the skew groups. A divider is clocked at its
+# level's clock entry ahead of the tree, and a lockup latch sits where a chain changes tree, on the opposite edge.
+set arrivals {}
+set outside {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  set name [get_full_name $cell]
+  set clock [sink_clock $pin]
+  if {$clock eq ""} continue
+  if {[string match *_divider* $name]
+      || 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+    dict lappend outside [list [group_of $name] divider [base_clock $clock]] [clock_arrival $pin $clock]
     continue
   }
-  set clock [lindex $pin_clocks 0]
-  set name [get_full_name $cell]
   dict set arrivals $name [list [group_of $name] [base_clock $clock] [clock_arrival $pin $clock]]
+}
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  set name [get_full_name [$pin instance]]
+  set clock [sink_clock $pin]
+  if {$clock eq ""} continue
+  dict lappend outside [list [group_of $name] lockup [base_clock $clock]] [clock_arrival $pin $clock]
 }
 foreach cell [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -53,11 +65,10 @@ foreach cell [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1"]
     dict set arrivals $name [list sram [base_clock $clock] $time]
   }
 }
-set latches [llength [all_registers -level_sensitive]]
 
 # insertion and skew per group and clock
 set lines [list "scope [expr {$level eq {aec_top} ? {from the clk_core port of aec_top} : {from the clk_core pin of aec_port alone}}]" \
-  "left out $dividers divider flops at the clock pin and $latches lockup latches"]
+  {*}$reference_lines]
 set table {}
 dict for {name entry} $arrivals {
   lassign $entry group clock time
@@ -81,6 +92,22 @@ foreach key [lsort [dict keys $table]] {
     if {$skew > $partition_skew_limit} {
       lappend failures [format "%s %s: skew %.1f ps over %d" $group $clock $skew $partition_skew_limit]
     }
+  }
+}
+
+# dividers and lockup latches, outside the skew groups
+# A divider is a clk_core flop and keeps the insertion cap, a lockup latch is shown only.
+foreach key [lsort [dict keys $outside]] {
+  lassign $key group kind clock
+  set times [dict get $outside $key]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend lines [format "outside %s %s %s %d %.1f %.1f %.1f" $group $kind $clock [llength $times] $low $mean $high]
+  puts [format "insertion %s %s %s %s, outside the skew groups: %d, %.1f to %.1f ps, mean %.1f" $corner $group $kind \
+    $clock [llength $times] $low $high $mean]
+  if {$kind eq "divider" && $high > [dict get $insertion_limit $clock]} {
+    lappend failures [format "%s divider on %s: insertion %.1f ps over %d" $group $clock $high [dict get $insertion_limit $clock]]
   }
 }
 

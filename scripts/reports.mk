@@ -22,7 +22,7 @@ flat-timing:
 	for mode in func shift; do for corner in $(REPORT_CORNERS); do \
 	  LEVEL=$(REPORT_LEVEL) MODE=$$mode CORNER=$$corner \
 	    $(call run_session,scripts/flat_timing.tcl,$(REPORT_DIR),flat_timing.$$mode.$$corner) || status=1; \
-	  grep -E '^(flat timing|Error)' $(REPORT_DIR)/flat_timing.$$mode.$$corner.log; \
+	  grep -E '^(reference|flat timing|fail|Error)' $(REPORT_DIR)/flat_timing.$$mode.$$corner.log; \
 	done; done; \
 	tclsh scripts/report_tables.tcl flat_timing $(REPORT_DIR) || status=1; \
 	exit $$status
@@ -33,7 +33,7 @@ cross-clock-report:
 	for corner in $(REPORT_CORNERS); do \
 	  LEVEL=$(REPORT_LEVEL) MODE=func CORNER=$$corner \
 	    $(call run_session,scripts/cross_clock.tcl,$(REPORT_DIR),cross_clock.$$corner) || status=1; \
-	  grep -E '^(fail|Error)' $(REPORT_DIR)/cross_clock.$$corner.log; \
+	  grep -E '^(reference|exception|cross clock|fail|Error)' $(REPORT_DIR)/cross_clock.$$corner.log; \
 	done; \
 	tclsh scripts/report_tables.tcl cross_clock $(REPORT_DIR) || status=1; \
 	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/cross_clock.rst $(RECORD_DIR)/cross_clock.rst || status=1; \
@@ -45,7 +45,7 @@ insertion-report:
 	for corner in $(REPORT_CORNERS); do \
 	  LEVEL=$(REPORT_LEVEL) MODE=func CORNER=$$corner \
 	    $(call run_session,scripts/insertion.tcl,$(REPORT_DIR),insertion.$$corner) || status=1; \
-	  grep -E '^(insertion|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
+	  grep -E '^(reference|insertion|exchange|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
 	done; \
 	tclsh scripts/report_tables.tcl insertion $(REPORT_DIR) || status=1; \
 	exit $$status
@@ -104,6 +104,9 @@ report-cases: $(SIM_DIR)/cells.v
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/flat_timing_tight.sdc \
 	  $(call run_session,scripts/flat_timing.tcl,$(CASE_DIR),flat_timing)
 	grep -E '^flat timing' $(CASE_DIR)/flat_timing.log
+	! LEVEL=$(TOP) MODE=func CORNER=SS SDC=tests/cases/flat_timing_partition_reference.sdc \
+	  $(call run_session,scripts/flat_timing.tcl,$(CASE_DIR),flat_timing_reference)
+	grep -E '^fail: .* inside u_port' $(CASE_DIR)/flat_timing_reference.log
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/cross_clock_false.sdc \
 	  $(call run_session,scripts/cross_clock.tcl,$(CASE_DIR),cross_clock)
 	grep -E '^fail' $(CASE_DIR)/cross_clock.log
