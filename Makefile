@@ -210,6 +210,7 @@ signoff:
 	signoff run signoff/$(TOP).toml --out build/signoff_top_full || status=1; \
 	$(MAKE) -k reports report-cases || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-cases || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -1,0 +1,10 @@
+source [file dirname [info script]]/handoff_level.tcl
+
+set mode $::env(MODE)
+
+# the standalone constraints alone, with no helper in the session
+if {[info commands at_mean_arrival] ne ""} {
+  error "the sign-off helper is loaded, so the standalone constraints would not be shown to stand alone"
+}
+read_sdc $::env(STANDALONE)
+write_slack $out_dir/slack.$level.$mode.$corner.standalone.txt
