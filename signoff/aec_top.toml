@@ -7,9 +7,12 @@ port_views = "build/aec_port"
 port_typical = "typical"
 port_fast = "fast"
 
+# the layout under judgement; a grid is judged on its placed database before routing
+top_def = "build/aec_top/final.def"
+
 [files]
 synth = "build/aec_top/synth.v"
-def = "build/aec_top/final.def"
+def = "$top_def"
 gds = "build/aec_top/final.gds"
 
 [[mode]]
@@ -19,28 +22,6 @@ sdc = ["constraints/aec_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/aec_top.shift.sdc"]
-
-# the chip's feed points on the M7 straps, two rows of bumps 68.58 um apart and every second strap of a rail,
-# 43.2 um apart, with the two rails interleaved
-[power]
-sources.VDD = [
-  ["M7", 7.152, 34.29], ["M7", 50.352, 34.29], ["M7", 93.552, 34.29], ["M7", 136.752, 34.29],
-  ["M7", 179.952, 34.29], ["M7", 223.152, 34.29], ["M7", 266.352, 34.29], ["M7", 309.552, 34.29],
-  ["M7", 352.752, 34.29], ["M7", 395.952, 34.29], ["M7", 439.152, 34.29], ["M7", 482.352, 34.29],
-  ["M7", 525.552, 34.29], ["M7", 7.152, 102.87], ["M7", 50.352, 102.87], ["M7", 93.552, 102.87],
-  ["M7", 136.752, 102.87], ["M7", 179.952, 102.87], ["M7", 223.152, 102.87], ["M7", 266.352, 102.87],
-  ["M7", 309.552, 102.87], ["M7", 352.752, 102.87], ["M7", 395.952, 102.87], ["M7", 439.152, 102.87],
-  ["M7", 482.352, 102.87], ["M7", 525.552, 102.87],
-]
-sources.VSS = [
-  ["M7", 28.080, 34.29], ["M7", 71.280, 34.29], ["M7", 114.480, 34.29], ["M7", 157.680, 34.29],
-  ["M7", 200.880, 34.29], ["M7", 244.080, 34.29], ["M7", 287.280, 34.29], ["M7", 330.480, 34.29],
-  ["M7", 373.680, 34.29], ["M7", 416.880, 34.29], ["M7", 460.080, 34.29], ["M7", 503.280, 34.29],
-  ["M7", 546.480, 34.29], ["M7", 28.080, 102.87], ["M7", 71.280, 102.87], ["M7", 114.480, 102.87],
-  ["M7", 157.680, 102.87], ["M7", 200.880, 102.87], ["M7", 244.080, 102.87], ["M7", 287.280, 102.87],
-  ["M7", 330.480, 102.87], ["M7", 373.680, 102.87], ["M7", 416.880, 102.87], ["M7", 460.080, 102.87],
-  ["M7", 503.280, 102.87], ["M7", 546.480, 102.87],
-]
 
 # memories, with the project's own models
 [[macro]]

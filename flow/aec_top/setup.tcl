@@ -26,7 +26,6 @@ set pin_pitch 0.192
 
 # power grid
 set strap_pitch 10.8
-set top_strap_pitch 21.6
 
 # placement
 set place_density 0.55
