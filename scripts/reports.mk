@@ -61,6 +61,14 @@ utilization-report:
 	$(call run_session,scripts/utilization_report.tcl,$(REPORT_DIR),utilization) || { tail -5 $(REPORT_DIR)/utilization.log; exit 1; }
 	grep -E '^utilization' $(REPORT_DIR)/utilization.log
 
+# static drop of both levels per rail, from the sign-off runs of both levels
+IR_PORT_DIR ?= build/signoff_port_full/ir
+IR_TOP_DIR ?= build/signoff_top_full/ir
+
+ir-share:
+	mkdir -p $(REPORT_DIR)
+	tclsh scripts/ir_share.tcl $(IR_PORT_DIR) $(IR_TOP_DIR) $(REPORT_DIR)/ir_share.txt
+
 # gate-level benches
 SIM_DIR := $(REPORT_DIR)/sim
 TOP_RTL_FILES = rtl/aec_pkg.sv $(filter rtl/cells/%,$(shell cat $(PORT_LIST))) $(shell cat $(TOP_LIST))
@@ -117,13 +125,16 @@ report-cases: $(SIM_DIR)/cells.v
 	grep -E '^fail' $(CASE_DIR)/vt.log
 	! PORT_DEF=tests/cases/utilization_sparse.def $(call run_session,scripts/utilization_report.tcl,$(CASE_DIR),utilization)
 	grep -E '^utilization' $(CASE_DIR)/utilization.log
+	! tclsh scripts/ir_share.tcl $(IR_PORT_DIR) tests/cases/ir_share_high $(CASE_DIR)/ir_share.txt \
+	  > $(CASE_DIR)/ir_share.log 2>&1
+	grep -E '^fail VDD' $(CASE_DIR)/ir_share.log
 	cp tests/cases/scan_chains_short.svh $(CASE_DIR)/$(PORT).chains.svh
 	$(call gate_simulate_fails,+incdir+$(CASE_DIR) $(GATE_FILES) scripts/scan_shift_driver.sv scripts/scan_shift_port_tb.sv,scan_shift_port_tb,,$(CASE_DIR)/scan_shift.log)
 	$(call gate_simulate_fails,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,$$(cat tests/cases/reset_xcheck_no_start.args),$(CASE_DIR)/reset_xcheck.log)
 
-reports: flat-timing cross-clock-report insertion-report scan-shift-sim reset-xcheck vt-report utilization-report
+reports: flat-timing cross-clock-report insertion-report scan-shift-sim reset-xcheck vt-report utilization-report ir-share
 
 FORCE:
 
 .PHONY: flat-timing cross-clock-report insertion-report vt-report utilization-report scan-chains \
-  scan-shift-sim reset-xcheck report-cases reports FORCE
+  scan-shift-sim reset-xcheck ir-share report-cases reports FORCE
