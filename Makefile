@@ -200,6 +200,18 @@ include scripts/reports.mk
 
 include scripts/handoff.mk
 
+# layout pictures of the final layouts for runs/, drawn by OpenROAD without a display
+PICTURE_DIR ?= runs
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) UM_PER_PIXEL=$(3) EXTRA_LEFS="$(4)" CELLS_ONLY=$(5) \
+  openroad -no_splash -exit scripts/layout_image.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
+	mkdir -p $(PICTURE_DIR)
+	$(call picture,$(PORT_DIR)/final.def,$(PICTURE_DIR)/$(PORT)_final.png,0.235,,0)
+	$(call picture,$(TOP_DIR)/final.def,$(PICTURE_DIR)/$(TOP)_final.png,0.5,$(PORT_DIR)/$(PORT).lef,0)
+	$(call picture,$(TOP_DIR)/final.def,$(PICTURE_DIR)/$(TOP)_cells.png,0.25,$(PORT_DIR)/$(PORT).lef,1)
+	rm -f $(PICTURE_DIR)/*.png.log
+
 # every level from the sources to GDS, the sign-off command on both, and the project's own reports
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 signoff:
@@ -213,4 +225,4 @@ signoff:
 	$(MAKE) handoff-cases || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: pictures signoff

@@ -8,4 +8,10 @@ foreach lef [split [string trim $::env(EXTRA_LEFS)] " "] {
 }
 read_def $::env(DEF)
 
-save_image -resolution [expr {double($::env(UM_PER_PIXEL))}] $::env(IMAGE)
+# placed cells and macro outlines alone, with the routing and the fill hidden
+set options {}
+if {[info exists ::env(CELLS_ONLY)] && $::env(CELLS_ONLY)} {
+  lappend options -display_option {Layers/* false} -display_option {Instances/Physical/* false}
+}
+
+save_image -resolution [expr {double($::env(UM_PER_PIXEL))}] {*}$options $::env(IMAGE)
