@@ -272,7 +272,7 @@ switch $kind {
     append body [table $rows]
 
     set reasons {
-      divider {divider flop, clocked at the clock entry ahead of the tree}
+      divider {divider flop, clocked at its level's clock pin ahead of the tree}
       lockup {lockup latch, where a chain changes tree, on the opposite edge}
     }
     set rows [list {group sink clock count "min SS" "mean SS" "max SS" "min FF" "mean FF" "max FF" reason}]
