@@ -96,7 +96,7 @@ scan-shift-sim: $(SIM_DIR)/cells.v scan-chains
 	$(call gate_simulate,+incdir+$(SIM_DIR) $(GATE_FILES) scripts/scan_shift_driver.sv scripts/scan_shift_port_tb.sv,scan_shift_port_tb,,$(SIM_DIR)/scan_shift_$(PORT).log)
 	grep -E '^chain' $(SIM_DIR)/scan_shift_$(PORT).log
 ifeq ($(REPORT_LEVEL),$(TOP))
-	$(call gate_simulate,+incdir+$(SIM_DIR) $(GATE_FILES) $(TOP_DIR)/final.v $(MACRO_MODELS) scripts/scan_shift_driver.sv scripts/scan_shift_top_tb.sv,scan_shift_top_tb,,$(SIM_DIR)/scan_shift_$(TOP).log)
+	$(call gate_simulate,+incdir+$(SIM_DIR) $(GATE_FILES) $(TOP_DIR)/final.v $(MACRO_MODELS) scripts/scan_shift_driver.sv scripts/scan_shift_top_tb.sv,scan_shift_top_tb,+no_collision_check,$(SIM_DIR)/scan_shift_$(TOP).log)
 	grep -E '^chain' $(SIM_DIR)/scan_shift_$(TOP).log
 endif
 

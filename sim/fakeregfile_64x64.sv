@@ -21,6 +21,9 @@ module fakeregfile_64x64 (
   // checked from the eighth edge on, since the design's synchronous reset clears the address logic on the third
   int edges_seen = 0;
 
+  // A scan shift bench clocks the banks with unknown addresses and turns the check off.
+  bit check_collision = !$test$plusargs("no_collision_check");
+
   always_ff @(posedge rclk) begin
     if (edges_seen < 8) begin
       edges_seen <= edges_seen + 1;
@@ -31,7 +34,7 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
-      assert (edges_seen < 8 || !(wen_in && waddr_in == raddr_in))
+      assert (edges_seen < 8 || !check_collision || !(wen_in && waddr_in == raddr_in))
         else $error("fakeregfile_64x64: read and write of address %0d on one edge", raddr_in);
     end
   end
