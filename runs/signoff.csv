@@ -22,18 +22,18 @@ aec_top,bench_ec_latency_cycles,6
 aec_top,bench_loop_latency_cycles,10
 aec_top,bench_symbols_per_cycle,4
 aec_top,bench_tx_latency_cycles,6
-aec_top,cell_area_um2,2322.84
+aec_top,cell_area_um2,2368.1
 aec_top,code_latency_difference,0
 aec_top,core_area_um2,73957.1
 aec_top,die_area_um2,75436.6
 aec_top,excepted_endpoints,120
 aec_top,exceptions,10
-aec_top,hold_slack_ns,0.00655
+aec_top,hold_slack_ns,0.008222
 aec_top,max_delays_ns,1
 aec_top,multicycles,3
 aec_top,period_ns,1
-aec_top,power_mw,223.64
+aec_top,power_mw,223.747
 aec_top,setup_slack_ns,0
 aec_top,synth_cells,6474
 aec_top,timed_endpoints,14248
-aec_top,wire_length_um,284919
+aec_top,wire_length_um,291787
