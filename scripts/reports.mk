@@ -10,6 +10,11 @@ REPORT_CORNERS := SS FF
 
 REPORT_ENV = PORT_DIR=$(PORT_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(REPORT_THREADS)
 
+# the run and commit that each generated table names
+REPORT_RUN ?= local
+REPORT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
+TABLE_ENV = REPORT_RUN=$(REPORT_RUN) REPORT_COMMIT=$(REPORT_COMMIT)
+
 # one session of the router's timer on the routed netlists, which are read and never rebuilt here
 # $(call run_session,script,folder,log), a single shell command that takes LEVEL, MODE, CORNER and SDC before it
 run_session = $(REPORT_ENV) BUILD_DIR=$(2) timeout $(REPORT_TIMEOUT) \
@@ -24,7 +29,8 @@ flat-timing:
 	    $(call run_session,scripts/flat_timing.tcl,$(REPORT_DIR),flat_timing.$$mode.$$corner) || status=1; \
 	  grep -E '^(reference|flat timing|fail|Error)' $(REPORT_DIR)/flat_timing.$$mode.$$corner.log; \
 	done; done; \
-	tclsh scripts/report_tables.tcl flat_timing $(REPORT_DIR) || status=1; \
+	$(TABLE_ENV) tclsh scripts/report_tables.tcl flat_timing $(REPORT_DIR) || status=1; \
+	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/flat_timing.rst $(RECORD_DIR)/flat_timing.rst || status=1; \
 	exit $$status
 
 # paths among the functional clocks
@@ -35,7 +41,7 @@ cross-clock-report:
 	    $(call run_session,scripts/cross_clock.tcl,$(REPORT_DIR),cross_clock.$$corner) || status=1; \
 	  grep -E '^(reference|exception|cross clock|fail|Error)' $(REPORT_DIR)/cross_clock.$$corner.log; \
 	done; \
-	tclsh scripts/report_tables.tcl cross_clock $(REPORT_DIR) || status=1; \
+	$(TABLE_ENV) tclsh scripts/report_tables.tcl cross_clock $(REPORT_DIR) || status=1; \
 	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/cross_clock.rst $(RECORD_DIR)/cross_clock.rst || status=1; \
 	exit $$status
 
@@ -47,7 +53,8 @@ insertion-report:
 	    $(call run_session,scripts/insertion.tcl,$(REPORT_DIR),insertion.$$corner) || status=1; \
 	  grep -E '^(reference|insertion|exchange|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
 	done; \
-	tclsh scripts/report_tables.tcl insertion $(REPORT_DIR) || status=1; \
+	$(TABLE_ENV) tclsh scripts/report_tables.tcl insertion $(REPORT_DIR) || status=1; \
+	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/insertion.rst $(RECORD_DIR)/insertion.rst || status=1; \
 	exit $$status
 
 # cell share and utilization
