@@ -2,43 +2,102 @@ Integration
 ===========
 
 Alligator-EC is delivered as the hard block ``aec_top``, which contains four placed copies of the partition
-``aec_port``. The chip connects it to the transmit PLL, the PCS, the receive DSP, the DACs, an AXI4-Lite master, the
-reset controller and the scan controller. Its ports and their timing are defined in Interface, Top-level ports. This
-note gives what the chip must do around them.
+``aec_port``. The chip connects it to the transmit PLL, the PCS, the receive DSP, the transmit and cancellation DACs, an
+AXI4-Lite master, the reset controller and the scan controller. Ports, registers and their cycle behaviour are defined
+in Interface, and the limits in Specification.
 
-Clocks
-------
+The SRAM macros have timing views at the typical corner only. Their timing at SS and FF is that view with a 10% derate,
+and their power is the specification's assumption. Each figure here that rests on a history bank or a tap store (the
+SRAM clock pins, the paths through the macros, the static drop) is therefore an estimate.
 
-``clk_core`` enters at the middle of the south edge, between ``u_port1`` and ``u_port2``. The block's insertion delays
-are measured from this pin, and the chip balances the AFE and the receive DSP to the limits of the specification
-(Specification, Limits). ``scan_clk`` enters on the north edge and reaches the flops only while ``scan_mode`` is 1.
-``scan_mode`` and ``scan_en`` are static during functional operation.
+Clock entry
+-----------
 
-The chip divides ``clk_core`` for its own ``clk_half`` logic (the receive DSP for the residuals and the AXI4-Lite
-master) with the same ``div_start`` pulse as the block. The residual and AXI4-Lite ports are then timed against a
-``clk_half`` of the same phase on both sides of the boundary, with the delays of Interface, Top-level ports. A chip
-divider that starts on a different core edge would sample these ports one core cycle off.
+``clk_core`` enters on M5 at the middle of the south edge, between ``u_port1`` and ``u_port2``, and an H-tree carries it
+to the four partitions. The top's AXI4-Lite registers run on the top's ``clk_half``, divided beside the entry.
+``scan_clk`` enters on the north edge and reaches the flops through the entry mux only while ``scan_mode`` is 1.
+``scan_mode`` and ``scan_en`` are held at 0 in functional operation.
 
-``div_start``
+The table gives the late clock arrival from the ``clk_core`` port, in ps, as measured by the report Insertion and skew
+of run rp2 on the routed layout of run r4, with the partitions read flat. The limits are those of Specification, Clock
+tree.
+
+=============  ===========  =====  ======  =======  ======  ======  =======  ======  =====
+sinks          clock        count  min SS  mean SS  max SS  min FF  mean FF  max FF  limit
+=============  ===========  =====  ======  =======  ======  ======  =======  ======  =====
+top flops      clk_core     1434   507.7   522.7    540.5   296.9   306.5    326.3   590
+top flops      clk_half     475    557.1   561.8    565.4   314.2   318.9    322.8   700
+SRAM clocks    clk_core     20     510.7   523.7    539.4   296.4   306.6    319.9   590
+u_port0        clk_core     2697   532.3   537.0    545.3   323.8   327.8    332.8   590
+u_port0        clk_half     13     534.4   534.7    534.9   317.0   317.3    317.6   700
+u_port0        clk_quarter  1681   541.1   544.4    549.4   319.5   323.0    327.3   700
+u_port1        clk_core     2697   532.4   537.2    545.4   323.9   327.9    332.9   590
+u_port1        clk_half     13     534.6   534.8    535.1   317.2   317.5    317.7   700
+u_port1        clk_quarter  1681   541.3   544.6    549.6   319.6   323.1    327.4   700
+u_port2        clk_core     2697   531.1   535.8    544.1   322.7   326.7    331.7   590
+u_port2        clk_half     13     533.2   533.5    533.7   316.0   316.3    316.5   700
+u_port2        clk_quarter  1681   539.9   543.2    548.2   318.4   321.9    326.2   700
+u_port3        clk_core     2697   533.0   537.7    545.9   324.6   328.6    333.6   590
+u_port3        clk_half     13     535.1   535.3    535.6   317.8   318.1    318.4   700
+u_port3        clk_quarter  1681   541.8   545.1    550.1   320.3   323.8    328.1   700
+=============  ===========  =====  ======  =======  ======  ======  =======  ======  =====
+
+The divider flops, which are clocked ahead of the trees, and the scan lockup latches are left out of the table.
+
+The transmit PLL drives the ``clk_core`` port. The chip balances its branches so that the flops facing the block see the
+mean arrival at the top's registers, from which the port budgets count. The PCS, the DAC code registers of the AFE and
+the chip's ``div_start`` register are balanced to the ``clk_core`` figures. The receive DSP's residual registers and the
+AXI4-Lite master are balanced to the top's ``clk_half`` figures. These arrivals moved by about 20 ps from one layout to
+the next (run record Top power grid), so the chip takes them from the report on the layout that it receives.
+
+The chip divides ``clk_core`` for its ``clk_half`` logic with the same ``div_start`` pulse as the block. The residual
+and AXI4-Lite ports then see a ``clk_half`` of one phase on both sides of the boundary. A chip divider that started on a
+different core edge would sample these ports one core cycle off. The register port has no ``AWPROT`` or ``ARPROT``, and
+the master's time-out must allow for a tap access, which is answered only after the port has applied it (Interface, Tap
+access).
+
+Divider start
 -------------
 
-``div_start`` is a one-cycle pulse, driven from a ``clk_core`` register. It reaches the capture flops of the top and of
-the four partitions without a register in the top, so most of the cycle is spent inside the block. The pulse must
-reach the pin no later than 250 ps after the mean clock arrival at the block's registers, and it may change no earlier
-than that arrival. The budget is meant for a launch from the chip's clock controller beside the clock entry. The chip
-issues the pulse once ``clk_core`` is stable and before ``rst_n`` is released, and issues it again only while ``rst_n``
-is asserted. The first common edge of the divided clocks follows as given in Interface, Conventions.
+``div_start`` is a one-cycle pulse from a ``clk_core`` register of the chip's clock controller beside the clock entry.
+The top passes it unregistered to five capture flops, ``u_top_clocks.div_start_q`` in the top and
+``u_port<p>/u_clocks.start`` in each partition, and the dividers load from these flops. The first common rising edge of
+the divided clocks then follows one core edge after the sampling edge (Interface, Conventions).
 
-Reset sequence
---------------
+The pulse must reach the pin no later than 250 ps after the mean clock arrival at the top's registers, and it must not
+change before that arrival (a hold budget of 0 ps). The rest of the cycle carries it across the top to the capture
+flops. The chip issues the pulse once ``clk_core`` is stable and before ``rst_n`` is released, and again only while
+``rst_n`` is asserted, because a pulse restarts the dividers and the phase counters.
 
-All resets act through synchronizers, so the clocks must run while a reset is asserted. The phase counter that times the
-reset transfers into the divided domains is loaded by ``div_start``, so resets are released only after it.
+Resets
+------
+
+The clocks must run while a reset is asserted, because each reset is asserted and released through synchronizers of
+ordinary flops. The reset pins may change at any phase of the clock. Inside the block their route is bounded to one core
+period and reaches only the first synchronizer stages. The edge timing of each reset is given in Interface, Resets.
+
+===============  ===================================================  ============================================
+reset            clears when applied alone                            keeps
+===============  ===================================================  ============================================
+``rst_n``        datapath of all four partitions, the top's history,  register fields, dividers, phase counters
+                 address and save logic, SAVE_VALID, PARITY_ERROR
+``axi_rst_n``    AXI4-Lite slave and register fields, which turns     taps, history, SAVE_VALID, a save or
+                 the far windows and adaptation off                   restore in progress
+soft reset of    datapath of partition ``p``                          dividers, the top's history of port ``p``,
+port ``p``                                                            SAVE_VALID
+===============  ===================================================  ============================================
+
+The soft reset is the port's bit of the SOFT_RESET register (Interface, Register map). A transaction in progress when
+``axi_rst_n`` is asserted is dropped without a response, and the master must not wait for it. A saved tap set survives
+the soft reset and ``axi_rst_n`` but not ``rst_n``. A fast wake by restore therefore uses the soft reset.
+
+The resets are released only after ``div_start``, because it loads the phase counter that times the reset transfers into
+the divided domains. At power-up the chip follows this sequence:
 
 =====  ==========================================================================================================
 step   action
 =====  ==========================================================================================================
-1      Start ``clk_core``, with ``rst_n`` and ``axi_rst_n`` low and ``scan_mode`` and ``scan_en`` at 0.
+1      Start ``clk_core`` with ``rst_n`` and ``axi_rst_n`` low and ``scan_mode`` and ``scan_en`` at 0.
 2      Issue ``div_start`` for one core cycle.
 3      Keep both resets low after the edge that samples ``div_start`` for the time given in Interface, Resets, then
        release them in either order.
@@ -46,64 +105,117 @@ step   action
 5      Write the port registers (delays, scale, levels), then ``FAR_EN``, then ``ADAPT``.
 =====  ==========================================================================================================
 
-In operation each reset may be applied alone (Interface, Resets). ``rst_n`` clears the datapath, the history and
-SAVE_VALID. ``axi_rst_n`` returns the registers to their reset values, which turns the far windows and adaptation off,
-but leaves the taps and the history running. The soft reset of one port clears that partition only. A saved tap set
-survives a soft reset and ``axi_rst_n``, but not ``rst_n``, so a fast wake by restore must use the soft reset.
+Port budgets
+------------
 
-AXI4-Lite
----------
+Each budget counts from the mean clock arrival at the top's registers for the clock named, and the minimum delays are
+0 ps. The constraints take a ``BUFx4_ASAP7_75t_L`` driving each input and a 10 fF load on each output, and the chip's
+drivers must be at least as strong and its loads no larger.
 
-The register port is AXI4-Lite on the chip's ``clk_half``. It has no ``AWPROT`` or ``ARPROT``, and the master's
-protection outputs are left unconnected. The slave serves one transaction at a time and takes a write before a read
-presented together. A tap access is answered only when the port has applied it, a few core cycles after the next quarter
-edge, so the master must not time it out earlier. The register map and every SLVERR outcome are given in Interface,
-Register map, and Interface, AXI4-Lite behaviour.
+=================  =====================================  ==========  ======  ==============  ======================
+interface          ports                                  clock       edge    delay (ps)      mode
+=================  =====================================  ==========  ======  ==============  ======================
+symbols            ``sym_p0`` .. ``sym_p3``               clk_core    north   input 450       func
+residuals          ``res_p0`` .. ``res_p3``               clk_half    north   input 900       func
+codes              ``tx_code_p*``, ``ec_code_p*``         clk_core    south   output 500      func
+AXI4-Lite          ``s_axi_*`` inputs                     clk_half    north   input 800       func
+AXI4-Lite          ``s_axi_*`` outputs                    clk_half    north   output 800      func
+divider start      ``div_start``                          clk_core    north   input 250       func
+scan               ``scan_in``                            clk_core    north   input 450       func
+scan               ``scan_out``                           clk_core    north   output 500      func
+shift              all data inputs and outputs            scan_clk    both    3,000 each way  shift
+=================  =====================================  ==========  ======  ==============  ======================
 
-Software must keep to these rules:
-
-- Write whole words only, with all ``WSTRB`` bits set.
-- Make a tap access, save or restore only while the port's STATUS bit is set and its BUSY bit is clear.
-- Keep far-window delays within the range of Interface, Far windows and history.
-- Change ``LMS_DELAY`` only while the port's ``ADAPT`` bits are 0, and keep them at 0 afterwards for the time given in
-  Interface, Residual port and adaptation.
-- Turn adaptation off before a save when a consistent set is wanted.
-- Restore only while SAVE_VALID is set, and clear PARITY_ERROR with a SAVE_CTRL write of 4 after a failed restore.
+``rst_n`` and ``axi_rst_n`` have no budget, because synchronizers take them. ``scan_mode`` and ``scan_en`` are static in
+each mode and are held by case analysis.
 
 Scan
 ----
 
-The block is full scan with 18 chains, four per partition and two in the top, numbered as in Interface, Top-level ports.
-Shift is timed at 100 MHz on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. Each chain inverts at every flop,
-because the scan flops have only an inverted output, and the pattern generator must read the chain order from the
-delivered netlist. While ``scan_mode`` is 1 the reset synchronizers are held inactive, so ``rst_n`` and ``axi_rst_n``
-have no effect. Shifting leaves the dividers and the phase counters in an arbitrary state, so the chip repeats the reset
-sequence from step 1 before functional use.
+The block is full scan with 18 chains, four per partition and two in the top. Shift runs at 100 MHz on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` at 1. The kit's scan flops have only an inverted output, so the chains invert at each
+flop, and a chain of odd length returns the complement of what was shifted in. A lockup latch (``DLLx1_ASAP7_75t_L``)
+stands where a chain passes from one clock tree to another and does not invert. The chains of the layouts measured in
+run rp2 are numbered by their ``scan_in`` and ``scan_out`` bits as follows:
 
-Power
------
+==========  ===============  =====  =====
+bit         level            chain  flops
+==========  ===============  =====  =====
+``4p``      ``u_port<p>``    0      1,098
+``4p + 1``  ``u_port<p>``    1      1,099
+``4p + 2``  ``u_port<p>``    2      1,098
+``4p + 3``  ``u_port<p>``    3      1,099
+16          top              16     955
+17          top              17     955
+==========  ===============  =====  =====
 
-The chip feeds the block at points on the top's M7 straps, over the whole die. The static drop allowed inside the block
-(Specification, Power) is counted from these points, so the chip's own grid up to them is budgeted separately. The
-history banks and tap stores are taken as 3 mW and 1 mW each, 52 mW in all. These are assumptions, and the power of the
-logic comes from the activity of the sustained workload run.
+Each partition holds 8 lockup latches. The top holds 2, both on chain 17, which passes from the ``clk_core`` flops to
+the AXI divider and on to the ``clk_half`` flops. The longest chain loads in 1,099 shift cycles, about 11 us. The order
+of the flops in each chain must be read from the delivered netlists.
+
+While ``scan_mode`` is 1 the synchronizer outputs are held inactive, and ``rst_n`` and ``axi_rst_n`` have no effect.
+Shifting leaves the dividers and phase counters in an arbitrary state, and the chip repeats the reset sequence from step
+1 before functional use.
+
+Supply pins
+-----------
+
+The top's supply pins are its M7 straps over their whole length. They run north to south over the die of 549.99 x
+137.16 um, as pairs of one VSS and one VDD strap. The table gives them as placed in the final layout of run r4, with
+positions measured from the die's south-west corner.
+
+=======  =====  ==========  =========  =======================================================================
+net      layer  width (um)  pitch      straps
+=======  =====  ==========  =========  =======================================================================
+VSS      M7     0.544       8.64 um    63 full-height straps, the first centred at x = 6.48 um
+VDD      M7     0.544       8.64 um    63 full-height straps, each centred 0.672 um east of a VSS strap
+VDD      M7     0.544                  one strap at x = 2.768 um, from y = 2.968 to 90.552 um
+VSS      M7     0.544                  one strap at x = 3.472 um, from y = 2.968 to 90.552 um
+=======  =====  ==========  =========  =======================================================================
+
+The chip's grid above M7 must place vias onto every M7 strap of both rails along its whole length. The sign-off feeds
+each rail over these pins, and the drop figures below assume the whole strap at the supply. A grid that lands on fewer
+points adds a spreading drop that no run of the project has judged. The top feeds the partitions from these straps onto
+the partitions' supply pins, which are M6 straps at a 10.8 um pitch. The chip makes no connection to a partition.
+
+The static drop of 3% per rail is shared between the levels, because the drop inside a partition adds to the top's drop
+at its pins. The partition takes 1% and the top 2% (Specification, Power). The sign-off solves the drop at the typical
+corner, and the percentages are of 0.7 V. The figures come from the whole sign-off of each level (runs ms1 and so3),
+read by the project's report of both levels' drop.
+
+==================================  =====  ======  ======
+rail                                limit  VDD     VSS
+==================================  =====  ======  ======
+partition, from its M6 pins         1%     0.73%   0.68%
+top, worst cell or macro            2%     1.27%   1.53%
+top, at the partition pins                 0.29%   0.32%
+partition cells, both levels        3%     1.02%   1.00%
+==================================  =====  ======  ======
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout:
+``make handoff`` collects the views from the routed layouts of both levels, which it reads and does not rebuild. The
+manifest Alligator-EC hand-off lists each file with its size, checksum, run and commit.
 
-==============  ====================================  =================================================================
-view            level                                 notes
-==============  ====================================  =================================================================
-GDS             ``aec_top``                           top layout merged with the placed partitions
-LEF             ``aec_top``, ``aec_port``             abstracts with pins, blockages and the M7 or M6 supply pins
-Liberty         ``aec_top``, ``aec_port``             one file per corner (SS and FF), written from constraints
-                                                      without ``set_driving_cell``
-netlist         ``aec_top``, ``aec_port``             Verilog, with scan stitched
-SPEF            ``aec_top``, ``aec_port``             extracted parasitics per corner
-SDC             ``aec_top``, ``aec_port``             one set per mode (func, shift)
-==============  ====================================  =================================================================
+=========  ===========================  ================================================================
+view       level                        content
+=========  ===========================  ================================================================
+GDS        ``aec_top``                  top layout with the partitions merged and the SRAM macros as empty
+                                        cells, since the kit has no layout for them
+GDS        ``aec_port``                 partition layout
+LEF        ``aec_port``                 abstract with pins, blockages and the M6 supply pins
+Liberty    ``aec_port``                 SS, TT and FF, written one corner a session from constraints
+                                        without ``set_driving_cell``
+netlist    ``aec_top``, ``aec_port``    routed Verilog with the scan chains stitched
+SPEF       ``aec_top``, ``aec_port``    one file a corner (SS, TT, FF)
+SDC        ``aec_top``, ``aec_port``    standalone, one file a level, mode (func, shift) and corner
+=========  ===========================  ================================================================
 
-The SRAM macros have typical-only timing views, so every arc through a history bank or tap store in these views is an
-estimate with a 10% derate (Specification, SRAM views).
+The kit has one set of extraction rules, so the three SPEF files of a level are alike and do not model a corner of the
+wiring. The standalone constraints carry no helper procedure or environment variable. Each port delay refers to one
+named register, the one nearest the mean arrival in that corner. A file must therefore be read with the libraries and
+SPEF of its corner. The report Standalone constraints shows that each file gives the same worst slacks as the project's
+constraints. The report Partition views compares the arcs of the SS and FF Liberty views with the flat timing of the
+routed partition, within 5 ps. The ``rst_n`` arcs are listed there without a verdict, because the constraints bound that
+route by a maximum delay without clock latency.

@@ -84,19 +84,21 @@ aec_top     ``tap_saver`` (4)               save and restore through the tap por
 ==========  ==============================  ==================================================================  =========
 
 The plan counted four partitions of about 25,000 cells and about 10,000 cells of logic in the top, about 110,000 cells
-in all. The first synthesis at ``FAR_TAPS`` = 12 gives the following figures.
+in all. That count was an estimate, to be corrected at the first synthesis. The product selects and carry-save rows
+(4 lanes of 40 to 48 products of 22 bits) take about twice the estimate, so ``FAR_TAPS`` is set to 12, the smallest
+accepted value, and the corrected plan follows the first synthesis at that value. No function is cut and nothing is
+added to reach a size.
 
-====================================  ===============  ==================
-quantity                              plan estimate    first synthesis
-====================================  ===============  ==================
-cells of one partition                25,000           38,164
-registers of one partition            5,000            4,394
-cells of the top's own logic          10,000           about 6,470
-cells in all                          110,000          about 159,000
-====================================  ===============  ==================
+====================================  ===============  ===============  ==================
+quantity                              first estimate   corrected plan   first synthesis
+====================================  ===============  ===============  ==================
+cells of one partition                25,000           38,200           38,164
+registers of one partition            5,000            4,400            4,394
+cells of the top's own logic          10,000           6,500            6,474
+cells in all                          110,000          159,000          158,729
+====================================  ===============  ===============  ==================
 
-The top's count includes the 20 macros and the four partition boxes, which synthesis counts as cells. The total is
-above the plan because the product selects and carry-save trees are larger than the plan estimated.
+The top's count includes the 20 macros and the four partition boxes, which synthesis counts as cells.
 
 Clocks
 ------
@@ -530,22 +532,39 @@ outline and are recomputed with it.
 Power
 -----
 
-The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top meshes M6 and M7
-over the whole die with straps of 0.544 um, the widest the kit allows, at a 2.16 um pitch, joined by cuts at 80 nm, and
-adds a dense M5 grid over the banks' M4 supply stripes. Only the core grid places vias between M6 and M7, because two
-grids that place vias on one crossing break the cut spacing. The chip feeds the top at points on its M7 straps, which
-the sign-off configuration lists; their pattern is an assumption until the chip's bumps are known.
+The partition's grid has M1 and M2 rails and M5 and M6 straps at a 10.8 um pitch, with its supply pins on M6. The top
+adds an M6 and M7 mesh over the whole die and a dense M5 grid over the banks' M4 supply stripes. Its supply pins are
+its M7 straps over their whole length, and the chip's grid lands on every one of them, so the top's drop is counted
+from those pins to the cells, the macros and the partition pins, and the partition's from its M6 pins. Only the core
+grid places vias between M6 and M7, because two grids that place vias on one crossing break the cut spacing.
 
-The sign-off counts each memory at its Liberty power and the planned figure together (about 8.5 mW a bank), and each
-partition at the power of its own run. With the assumed feed points the top's drop was 4.0% on a routed copy (run r3),
-against its 2%, and
-most of it is current spreading out of the feed points, so the limit needs the chip's real bump pattern.
+The static drop of 3% per rail is split between the levels, because the drop inside a partition adds to the drop in
+the top that feeds its pins: 1% for the partition and 2% for the top. The sign-off solves it at the typical corner
+(0.7 V), so the top's share is 14 mV. The mesh is sized for 20% under that share, 1.6%, at the worst rail and the
+worst bank.
 
-The static drop of 3% per rail (18.9 mV at 0.63 V) is split between the levels, because the drop inside a partition
-adds to the drop in the top that feeds its pins. The partition is allowed 1% (6.3 mV) from its M6 pins to its cells, and
-the top 2% (12.6 mV) from the feed points to the partition pins, the top's cells and the macros.
+The drop in the top has two parts. Logic cells draw through their M1 and M2 rails into the M5 straps at 10.8 um,
+which the mesh pitch barely changes. A bank draws about 8 mA (its planned 3 mW and its Liberty clock energy) from an
+area of 8.36 x 28 um, through its M4 stripes and the dense M5 into whichever M6 strap crosses it, and along that strap
+to the nearest M7 strap of its rail, so its drop grows with the pitch. Meshes of 0.544 um straps on M6 and M7 at equal
+pitch were routed and solved with the sign-off's ``ir`` and ``power`` checks (run record Top power grid):
 
-Each history bank is assumed to take 3 mW and each tap store 1 mW, 52 mW for the 20 macros or about 83 mA at 0.63 V.
+=============  =======================  ====================  =====================  ==============================
+mesh pitch     M6 and M7 tracks used    worst bank            worst rail (top)       note
+=============  =======================  ====================  =====================  ==============================
+2.16 um        50%                      0.22%                 1.43%                  densest tried
+4.32 um        25%                      0.33%                 1.38%
+6.48 um        17%                      0.54%                 1.49%
+8.64 um        13%                      0.71%                 1.53%                  chosen
+10.8 um        10%                      1.41%                 1.73%                  over the margin
+=============  =======================  ====================  =====================  ==============================
+
+With the earlier grid (0.288 um M6 at 10.8 um, M7 at 21.6 um and M5 at 2.16 um over the banks) the tap stores dropped
+5.5%, and with the dense M5 alone 4.6%. The mesh at 8.64 um is the widest that holds the margin, and it gives back three
+quarters of the M6 and M7 tracks that the mesh at 2.16 um takes. The figures of the signed-off layout, with the partition's
+own drop beside them, are given in the README.
+
+Each history bank is assumed to take 3 mW and each tap store 1 mW, 52 mW for the 20 macros.
 These figures are assumptions of the plan, and the static IR analysis uses them for the macros. The power of the logic
 is taken from the activity of the sustained workload run of the testbench.
 

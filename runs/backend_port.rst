@@ -56,3 +56,15 @@ file with no recipe; with the merge depending on the final database, ``--only lv
 The setup margin is thin: 3.4 ps in the functional mode at SS, on a path into a lockup latch. About 1,900 hold buffers
 were added. The ECO stage found nothing to mend on this layout; its repair branch has run once, on a trial timed
 without parasitics.
+
+Shared route and ECO steps (run rf1)
+------------------------------------
+
+At commit 450ee96 the global route with its repair, the detailed route, the extraction and the ECO branch moved from
+the level scripts into procedures of ``flow/common.tcl``. The partition was rebuilt from its floorplan at that commit,
+eight threads, in a copy of the build folder. Its ``route.def`` and ``final.def`` are byte-identical to the build
+before the change, and so are the figures of the finish stage::
+
+    worst slack max 5.365
+    worst slack min 9.978
+    slvt cells 2498 of 42164 (5.9%)

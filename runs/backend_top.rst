@@ -62,3 +62,22 @@ The shift mode is not repaired by the flow, so 30 ps of extra hold margin is kep
 ``clk_core`` and on input ports; without it, shift hold failed in sign-off by 1.2 ps and then 6.8 ps. The sign-off's
 placement check crashed on the flow's placement regions, so they are removed before the final database is saved.
 The kit's memories have no layout; the merge leaves them as empty cells, which the sign-off reads as black boxes.
+
+Mesh at 8.64 um (run r4)
+------------------------
+
+At commit a9e9d37 the top's M6 and M7 mesh stands at 8.64 um (run record Top power grid) and the sign-off feeds each rail
+over the M7 pins. The top was rebuilt from its floorplan on the routed partition's views, eight threads. The same
+build with the route and ECO scripts of commit 000f609, from before they were shared in ``flow/common.tcl``, gave a
+byte-identical ``route.def``, ``final.def`` and ``final.v`` (run rf2).
+
+==================================  ==================  ==================
+figure                              r2, earlier grid    r4, mesh 8.64 um
+==================================  ==================  ==================
+setup, flow, extracted              0 (latch)           0 (latch)
+hold, flow, extracted               +7.4 ps             +5.7 ps
+insertion to clk_core flops, SS     505 ps              508.6 ps
+insertion to clk_half flops, SS     531 ps              523.1 ps
+skew across the hierarchy, SS       62.4 ps             51.2 ps
+SLVT                                13.4%               14.2%
+==================================  ==================  ==================

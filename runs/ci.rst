@@ -35,3 +35,12 @@ so the rebuild reproduced the recorded figures. It then rebuilt the top to GDS a
 whose record check could not match, since that clone held no recorded row for the top yet; that run stopped the target
 before the reports, which is why the target now runs every step before it fails. The reports ran in the working build
 as run rp.
+
+From commit dd36d10 CI also runs the sign-off's coverage check on both levels and prints a line for each step that
+passed. It passed from a clean clone of commit f41e0e9 in 1,232 s (run ci4)::
+
+    ci: aec_port sign-off checks lock,design,bench,mutants,coverage passed
+    ci: aec_top sign-off checks lock,design,bench,mutants,coverage passed
+    ci: testbench in the four-state simulator passed, 11 runs
+    ci: aec_port placed, proven equal to the rtl, floorplan check passed and refused its bad case
+    ci: early checks of aec_port and aec_top on their placed layouts passed

@@ -28,6 +28,15 @@ m2        48b90d8     aec_top      mutants                          -          -
 m3        48b90d8     aec_port     mutants                          -          -           -       -             -      -
 m4        e46820f     aec_top      mutants                          -          -           -       -             -      -
 m5        dcbc0d4     aec_port     mutants                          -          -           -       -             -      -
+ci3       9174fa8     both         the whole CI from a clean clone  -          -           -       -             -      -
+ms1       62891ac     both         make signoff from a clean clone  +9.1       0           +9.8    -             0      6,241 um2
+rf1       450ee96     aec_port     final, route and ECO shared      0 (+5.4)   0           +10.0   0             0      6,241 um2
+g1-g7     dd36d10     aec_top      final, seven grids               0          0           -       0             -      75,437 um2
+r4        a9e9d37     aec_top      final, GDS, mesh at 8.64 um      0          0           +5.7    0             0      75,437 um2
+rf2       000f609     aec_top      final, scripts before sharing    0          0           +5.7    0             0      75,437 um2
+so3       a9e9d37     aec_top      whole sign-off: SIGNOFF PASS     0          0           +8.2    -             0      75,437 um2
+rp2       a9e9d37     both         own reports on r4 and rf1        0          0           +5.7    -             -      -
+ci4       f41e0e9     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
@@ -42,8 +51,10 @@ Records:
 - ``signoff_port.rst``: so1
 - ``backend_top.rst``: r2
 - ``signoff_top.rst``: so2 and r3
-- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst``: the reports of run rp
 - ``function.rst``: b1 and m1 to m5
+- ``power_grid.rst``: g1 to g7, the grids of the top fed over its M7 pins
+- ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4
+- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run rp2
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
 p1, and ``aec_top_final.png`` and ``aec_port_final.png`` from the final DEF files of runs r2 and r1, by
