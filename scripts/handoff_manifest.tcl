@@ -74,7 +74,7 @@ proc spef_difference {first second} {
       }
     }
     if {$renamed} {
-      incr names
+      incr renames
     } else {
       incr values
       set worst [expr {max($worst, $spread)}]
@@ -85,7 +85,7 @@ proc spef_difference {first second} {
   }
   close $a
   close $b
-  list $lines $values $names $worst
+  list $lines $values $renames $worst
 }
 
 # parasitics of the corners
