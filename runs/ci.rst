@@ -44,3 +44,5 @@ passed. It passed from a clean clone of commit f41e0e9 in 1,232 s (run ci4)::
     ci: testbench in the four-state simulator passed, 11 runs
     ci: aec_port placed, proven equal to the rtl, floorplan check passed and refused its bad case
     ci: early checks of aec_port and aec_top on their placed layouts passed
+
+It passed again from a clean clone of commit dc5ee3c in 1,197 s (run ci5), with the same five lines.
