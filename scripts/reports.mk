@@ -12,7 +12,7 @@ REPORT_ENV = PORT_DIR=$(PORT_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(REPORT_THREADS)
 
 # the run and commit that each generated table names
 REPORT_RUN ?= local
-REPORT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
+REPORT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no -- . ':!runs'),-dirty)
 TABLE_ENV = REPORT_RUN=$(REPORT_RUN) REPORT_COMMIT=$(REPORT_COMMIT)
 
 # one session of the router's timer on the routed netlists, which are read and never rebuilt here
