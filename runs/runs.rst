@@ -40,6 +40,7 @@ ci4       f41e0e9     both         the whole CI from a clean clone  -          -
 ci5       dc5ee3c     both         the whole CI from a clean clone  -          -           -       -             -      -
 rl1       dc5ee3c     aec_port     release sign-off: SIGNOFF PASS   +9.1       0           +9.8    -             0      6,241 um2
 rl2       dc5ee3c     aec_top      release sign-off: SIGNOFF PASS   0          0           +8.2    -             0      75,437 um2
+ms2       73d5b9a     both         make signoff from a clean clone  0          0           +8.2    -             0      75,437 um2
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
