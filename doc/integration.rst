@@ -213,7 +213,7 @@ SDC        ``aec_top``, ``aec_port``    standalone, one file a level, mode (func
 =========  ===========================  ================================================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level are alike and do not model a corner of the
-wiring. The standalone constraints carry no helper procedure or environment variable. Each port delay refers to one
+wiring. The standalone constraints carry no procedure of the sign-off or environment variable. Each port delay refers to one
 named register, the one nearest the mean arrival in that corner. A file must therefore be read with the libraries and
 SPEF of its corner. The report Standalone constraints shows that each file gives the same worst slacks as the project's
 constraints. The report Partition views compares the arcs of the SS and FF Liberty views with the flat timing of the

@@ -157,8 +157,8 @@ lappend lines "Parasitics" "----------" "" {*}[paragraph "The kit has one set of
   corner of the wiring. [join $parasitics { }]"]
 
 lappend lines "Constraints" "-----------" "" {*}[paragraph "The standalone SDC files hold the project's constraints by\
-  level, mode and corner, with no helper, procedure or environment variable. Each port delay counts from the clock\
-  arrival at one register, the one that the sign-off helper picks as nearest the mean arrival in that corner's\
+  level, mode and corner, with no procedure or environment variable. Each port delay counts from the clock\
+  arrival at one register, the one that the sign-off's SDC procedure picks as nearest the mean arrival in that corner's\
   session. The pick moved between SS and FF for [llength $moved] of [dict size $picks] clocks\
   ([join [lsort [lmap key $moved { join $key { } }]] {, }]), so each corner has a file of its own, which names its own\
   register. The file of a corner must be read with that corner's libraries and SPEF. ``constraints_check.rst`` gives\

@@ -8,14 +8,14 @@ set standalone $::env(STANDALONE)
 unset -nocomplain ::env(PORT_DRIVERS)
 
 # register picked for each clock's mean arrival
-# In the layout tool the helper keeps no record of its pick, so the pick is taken from the answer of each call.
+# In the layout tool the SDC procedure keeps no record of its pick, so the pick is taken from the answer of each call.
 source $::env(SIGNOFF_HOME)/sdc.tcl
-rename at_mean_arrival helper_at_mean_arrival
+rename at_mean_arrival signoff_at_mean_arrival
 set references {}
 proc at_mean_arrival {clock} {
-  set words [helper_at_mean_arrival $clock]
+  set words [signoff_at_mean_arrival $clock]
   if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-    error "the helper gives no reference pin for $clock: $words"
+    error "the SDC procedure gives no reference pin for $clock: $words"
   }
   set pin [get_full_name [lindex $words 3]]
   if {[dict exists $::references $clock] && [dict get $::references $clock] ne $pin} {
@@ -88,7 +88,7 @@ proc resolve {text} {
       continue
     }
 
-    # the helper's own source line goes, and a switch on the environment keeps the branch that the hand-off takes
+    # the SDC procedures' own source line goes, and a switch on the environment keeps the branch that the hand-off takes
     if {$first eq "if"} {
       if {[catch {llength $item} count] || $count != 3} {
         error "an if with other branches: $item"
@@ -147,7 +147,7 @@ set handle [open $sdc]
 set text [resolve [read $handle]]
 close $handle
 
-# nothing may be left that needs the helper, the environment or a procedure
+# nothing may be left that needs the SDC procedures, the environment or a procedure
 set faults {}
 foreach pattern {at_mean_arrival mean_clock_arrival ::env SIGNOFF_HOME {\{\*\}} {^\s*source\s} {^\s*proc\s}} {
   if {[regexp -line $pattern $text]} {

@@ -42,7 +42,7 @@ foreach {level mode corner} $sessions {
   }
 }
 
-# register that each session's helper picked for the mean arrival
+# register that each session's SDC procedure picked for the mean arrival
 set picks {}
 foreach {level mode corner} $sessions {
   set file $work_dir/references.$level.$mode.$corner.txt

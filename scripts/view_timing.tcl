@@ -6,7 +6,7 @@ if {$level ne "aec_port"} {
 
 # the functional constraints as the views are written, without port drivers
 # Every port delay is replaced below by a zero delay at the clk_core edge, so the mean arrival is not needed and a plain
-# clock stands in for the sign-off helper.
+# clock stands in for the sign-off's SDC procedure.
 set ::env(PORT_DRIVERS) 0
 proc at_mean_arrival {clock} {
   list -clock $clock
