@@ -46,3 +46,5 @@ passed. It passed from a clean clone of commit f41e0e9 in 1,232 s (run ci4)::
     ci: early checks of aec_port and aec_top on their placed layouts passed
 
 It passed again from a clean clone of commit dc5ee3c in 1,197 s (run ci5), with the same five lines.
+
+It passed from a clean clone of commit 824be1c, which names release 1.0, in 964 s (run ci6), with the same five lines.
