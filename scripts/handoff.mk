@@ -4,7 +4,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR).work
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 HANDOFF_RUN ?= local
-HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no -- . ':!runs'),-dirty)
+HANDOFF_COMMIT = $(REPORT_COMMIT)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 

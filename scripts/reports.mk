@@ -10,7 +10,8 @@ REPORT_CORNERS := SS FF
 
 REPORT_ENV = PORT_DIR=$(PORT_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(REPORT_THREADS)
 
-# the run and commit that each generated table names
+# the run and commit that each generated table and the hand-off manifest name
+# The records that a run writes into runs/ do not mark it dirty.
 REPORT_RUN ?= local
 REPORT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no -- . ':!runs'),-dirty)
 TABLE_ENV = REPORT_RUN=$(REPORT_RUN) REPORT_COMMIT=$(REPORT_COMMIT)

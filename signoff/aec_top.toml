@@ -7,7 +7,7 @@ port_views = "build/aec_port"
 port_typical = "typical"
 port_fast = "fast"
 
-# the layout under judgement; a grid is judged on its placed database before routing
+# the layout under judgement; -D top_def judges another routed copy, such as a grid variant
 top_def = "build/aec_top/final.def"
 
 [files]
