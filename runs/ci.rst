@@ -48,3 +48,6 @@ passed. It passed from a clean clone of commit f41e0e9 in 1,232 s (run ci4)::
 It passed again from a clean clone of commit dc5ee3c in 1,197 s (run ci5), with the same five lines.
 
 It passed from a clean clone of commit 824be1c, which names release 1.0, in 964 s (run ci6), with the same five lines.
+
+After the final read of the change, the commit mark was computed once for the tables and the manifest (commit
+408a339), and CI passed from a clean clone of it in 893 s (run ci7).

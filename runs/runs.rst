@@ -42,6 +42,7 @@ rl1       dc5ee3c     aec_port     release sign-off: SIGNOFF PASS   +9.1       0
 rl2       dc5ee3c     aec_top      release sign-off: SIGNOFF PASS   0          0           +8.2    -             0      75,437 um2
 ms2       73d5b9a     both         make signoff from a clean clone  0          0           +8.2    -             0      75,437 um2
 ci6       824be1c     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci7       408a339     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
@@ -58,7 +59,7 @@ Records:
 - ``signoff_top.rst``: so2 and r3
 - ``function.rst``: b1 and m1 to m5
 - ``power_grid.rst``: g1 to g7, the grids of the top fed over its M7 pins
-- ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci6
+- ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci7
 - ``release.rst``: rl1 and rl2, and the clean rebuild at the release commit
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run rp2
 
