@@ -34,5 +34,8 @@ if missing:
     sys.stderr.write("cells without layout: %s\n" % " ".join(missing))
     sys.exit(1)
 
-layout.write(out)
+# no dates in the file, so that a rebuild is byte-identical
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("wrote %s: top cell %s, %d cells" % (out, top.name, layout.cells()))
