@@ -76,7 +76,11 @@ set_input_delay {*}$core_arrival -min 0 [get_ports {cfg_* tap_req tap_write tap_
 set_output_delay {*}$core_arrival -max 360 [get_ports {tap_ack tap_rdata* port_ready}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {tap_ack tap_rdata* port_ready}]
 
-# divider start: 450 ps at the top's port, 150 ps route to the farthest partition
+# divider start
+# The top gives 250 ps outside its port, and the pulse then crosses the top unregistered. At SS in the signed-off top it
+# reaches the farthest pin (u_port0) 407 ps later, with the partition clocked 13 ps after the top, so 644 ps after the
+# partition's mean arrival. The 680 ps of the first budget (450 ps at the top's port, 150 ps route, 80 ps skew) is kept
+# as the safer figure, because it gives the partition the shorter path. It covers only 23 ps of skew, not 80 ps.
 set_input_delay {*}$core_arrival -max 680 [get_ports div_start]
 set_input_delay {*}$core_arrival -min 0 [get_ports div_start]
 

@@ -53,7 +53,7 @@ hold uncertainty                                        8 ps
 insertion delay from the ``clk_core`` port              590 ps to ``clk_core`` flops, 700 ps to divided-clock flops
 skew within a partition                                 80 ps per clock
 skew across the hierarchy and between two clocks        100 ps at flops that exchange data
-partition utilization and shape                         58%, width to height about 1.5
+partition utilization and shape                         58% of the core at the floorplan, width to height about 1.5
 routing layers                                          M1 to M6 in the partition, up to M7 in the top
 spacing between partitions                              12 um at most
 static IR drop                                          3% of the supply per rail, both levels together
@@ -127,6 +127,17 @@ timing of the sign-off. The first common rising edge of the divided clocks follo
 The chip's clock controller launches the pulse from a ``clk_core`` register beside the clock entry. The top's
 constraints therefore give 250 ps of the cycle to the chip, as the input delay of ``div_start`` against the mean clock
 arrival, and the rest of the cycle carries the pulse unregistered across the top to the five capture flops.
+
+The partition's constraints count the pulse from the partition's own mean clock arrival, so their figure follows from
+the top's: the 250 ps outside the top, the route from the top's port to the partition pin, and the top's mean arrival
+less the partition's. In the flat timing of the signed-off layouts at SS, the route to the farthest pin (``u_port0``)
+takes 407 ps and the partitions' registers are clocked 13 ps after the top's. The pulse therefore reaches that pin
+644 ps after the partition's mean arrival, and the other three pins 439 to 488 ps after it. The partition's constraints
+keep 680 ps, the figure of the first budget (450 ps at the top's port, 150 ps of route and 80 ps of skew). It is later
+than every measured arrival, so it holds the partition's own path from the pin to its capture flop shorter than the top
+requires, and it is the safer figure. Note that it leaves only 23 ps for the partition's registers to be clocked ahead
+of the top's, not the 80 ps of the other partition pins. The top's sign-off times the whole path through the
+partition's timing view and meets it with 110 ps to spare at ``u_port0``.
 
 The half divider is one toggle flop. The quarter divider is a two-flop Johnson counter that loads (1, 1) at the start
 and whose first flop is the clock, so ``clk_quarter`` is high for two core cycles from the first common edge and low for
@@ -470,8 +481,32 @@ The outline of ``aec_port`` is derived from the first synthesis. The placed cell
 5,498.4 um2 of synthesized cells, 320.3 um2 added by the swap to scan flops and 35.5 um2 of well-tap cells. At 58%
 utilization the core needs 10,093 um2. The die is 1.5 times as wide as it is high and has a core margin of 1.08 um. The
 smallest such die whose core holds 10,093 um2 is 311 rows of 0.27 um high, or 83.970 um, and 1.5 times that on the
-site grid is 125.928 um. The core is then 123.768 x 81.810 um, which the placed cells fill to 57.8% at the floorplan
-and to 59.8% after global placement. The clock tree and later repair add to this.
+site grid is 125.928 um. The core is then 123.768 x 81.810 um, which the placed cells fill to 57.8% at the floorplan.
+
+The 58% limit applies to this figure, which counts the synthesized cells on the floorplan with each flop at the size
+of the scan flop that replaces it, and the well taps. The utilization report measures it on the floorplan of each
+build and holds it to 58% within 4 points. Placement, the clock tree and repair then add cells, so the routed
+partition fills more of the core. Its figure is reported beside the floorplan's with what each step added, and it is
+not judged against 58%. The routed partition of release 1.0 compares as follows, in a core of 10,125.5 um2:
+
+=================================  ==========  ===========
+cells                              area (um2)  utilization
+=================================  ==========  ===========
+synthesized cells                  5,498.41
+scan flop swap                     320.32
+well taps                          35.46
+at the floorplan                   5,854.19    57.8%
+lockup latches                     1.78
+clock buffers and inverters        49.56
+repair buffers and inverters       311.79
+resized cells                      19.61
+logic changed by repair            29.07
+tie cells                          10.80
+routed                             6,276.80    62.0%
+=================================  ==========  ===========
+
+Repair buffers are counted net of the synthesized buffers that repair removed, and the logic row likewise. An ECO on
+the routed partition adds to the rows below the floorplan and leaves the judged figure as it is.
 
 The plan estimated 3,800 um2 of placed cells from 5,000 scan flops at 0.36 um2 and 20,000 other cells at 0.10 um2.
 Its outlines are compared with the result below.

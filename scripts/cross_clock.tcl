@@ -121,6 +121,7 @@ proc exception_paths {parsed} {
   set capture {}
   set endpoints {}
   set worst {max 1e30 min 1e30}
+  set relations {max {} min {}}
   foreach delay {max min} {
     foreach path [find_timing_paths {*}$options -path_delay $delay -group_path_count 10000000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -131,6 +132,7 @@ proc exception_paths {parsed} {
         lappend $side [expr {$clock eq "" ? "none" : [base_clock $clock]}]
       }
       dict set worst $delay [expr {min([dict get $worst $delay], [sta::time_sta_ui [$path slack]])}]
+      dict lappend relations $delay [check_relation $path]
     }
   }
   foreach {option side} {-from launch -to capture} {
@@ -139,7 +141,24 @@ proc exception_paths {parsed} {
     }
   }
   set slacks [lmap delay {max min} { expr {[dict get $worst $delay] > 1e29 ? "none" : [format %.1f [dict get $worst $delay]]} }]
-  list [lsort -unique $launch] [lsort -unique $capture] [dict size $endpoints] {*}$slacks
+  set relations [lmap delay {max min} { lsort -unique [dict get $relations $delay] }]
+  list [lsort -unique $launch] [lsort -unique $capture] [dict size $endpoints] {*}$slacks {*}$relations
+}
+
+# setup or hold relation of a timed path, from the launching clock edge to the capturing one, in ps
+# A path that a clock does not launch (an input without a delay) has none.
+proc check_relation {path} {
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[$path path] tag] -> name mark]} {
+    return none
+  }
+  set clock [lindex [get_clocks $name] 0]
+  set edge [lindex [$clock waveform] [expr {$mark eq "^" ? 0 : 1}]]
+  format %g [expr {round(10 * ([sta::time_sta_ui [$path target_clk_time]] - [sta::time_sta_ui $edge])) / 10.0}]
+}
+
+# the one-cycle relations of the capturing clock, setup and hold, in ps
+proc single_cycle {clock} {
+  list [format %g [expr {round(10 * [sta::time_sta_ui [[lindex [get_clocks $clock] 0] period]]) / 10.0}]] 0
 }
 
 # proof or testbench run behind each exception, by kind and the ports it starts from
@@ -161,17 +180,34 @@ foreach command [split [string map [list "\\\n" ""] $text] \n] {
     dict set held [exception_key [exception_words $command]] $command
   }
 }
+
+# warnings on constraint lines
+# The timer names the file and line of each, and such a line is not timed as written. Its messages go only to this
+# session's log, which is read back from the standard output.
+flush stdout
+set log [file readlink /proc/self/fd/1]
+if {[file pathtype $log] ne "absolute" || ![file isfile $log]} {
+  error "the session log is not a file ($log), so the warnings on constraint lines can't be read"
+}
+set warned {}
+foreach line [split [read [set file [open $log]]][close $file] \n] {
+  if {[regexp {^\[WARNING [A-Z]+-[0-9]+\] (\S+) line ([0-9]+), (\S+): (.+)$} $line -> path number - message]} {
+    dict set warned "$path line $number" [string trimright $message .]
+  }
+}
+
 set written {}
 foreach entry [written_exceptions $sdc] {
   lassign $entry command reason place
   set parsed [exception_words $command]
   set key [exception_key $parsed]
-  if {![dict exists $held $key]} {
+  set warning [expr {[dict exists $warned $place] ? [dict get $warned $place] : ""}]
+  if {$warning eq "" && ![dict exists $held $key]} {
     lappend failures "$place: $command is not held by the timer"
     continue
   }
   dict unset held $key
-  lappend written [list $command $reason $place $parsed]
+  lappend written [list $command $reason $place $parsed $warning]
 }
 dict for {key command} $held {
   lappend failures "the timer holds $command, which no constraint line gives"
@@ -179,8 +215,8 @@ dict for {key command} $held {
 
 set lines [list "scope [expr {$level eq {aec_top} ? {aec_top flat} : {aec_port alone}}]" {*}$reference_lines]
 foreach entry $written {
-  lassign $entry command reason place parsed
-  lassign [exception_paths $parsed] launch capture endpoints setup hold
+  lassign $entry command reason place parsed warning
+  lassign [exception_paths $parsed] launch capture endpoints setup hold setup_relations hold_relations
   set covered ""
   set starts [concat {*}[dict values [dict filter [dict get $parsed objects] key -from]]]
   set names [lmap object $starts { object_name $object }]
@@ -189,9 +225,30 @@ foreach entry $written {
       set covered $text
     }
   }
-  lappend lines "exception [list $command $reason $launch $capture $endpoints $setup $hold $covered]"
+
+  # A line that the timer drops is never counted as held. It may stand only where it names partition pins, which the
+  # flat netlist turns into hierarchical pins, and only if its paths are then timed over one cycle of their capturing
+  # clock.
+  set status held
+  if {$warning ne ""} {
+    set targets [concat {*}[dict values [dict filter [dict get $parsed objects] key -to]]]
+    set pins [lsearch -all -inline $targets *_p_Pin]
+    set inside [lmap pin $pins { expr {[partition_of [get_full_name $pin]] ne "" ? 1 : 0} }]
+    set status "dropped by the flat timer ($warning)"
+    if {$pins eq {} || [llength $pins] != [llength $targets] || 0 in $inside} {
+      lappend failures "$place: the timer drops $command ($warning)"
+    } elseif {[llength $capture] != 1 || [list $setup_relations $hold_relations] ne [single_cycle $capture]} {
+      lappend failures "$place: the timer warns that it drops $command ($warning), but its paths are timed with\
+        setup relations [join $setup_relations /] ps and hold relations [join $hold_relations /] ps"
+    } else {
+      append status ", so its paths are timed over one $capture cycle, with a setup relation of $setup_relations ps\
+        and a hold relation of $hold_relations ps. It stays for the top's own sign-off, where each partition is a\
+        timing view whose pins are endpoints."
+    }
+  }
+  lappend lines "exception [list $command $reason $launch $capture $endpoints $setup $hold $covered $status]"
   puts "exception $corner: $command, launch [join $launch /], capture [join $capture /], $endpoints endpoints,\
-    setup $setup ps, hold $hold ps"
+    setup $setup ps, hold $hold ps, [string trim [lindex [split $status (] 0]]"
   if {$reason eq ""} {
     lappend failures "$place: $command has no written reason"
   }

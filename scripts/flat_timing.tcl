@@ -1,5 +1,37 @@
 source [file dirname [info script]]/load_level.tcl
 
+# arrival behind each reference
+# The sign-off's SDC procedures take each register's rising-edge arrival midway between early and late and average
+# that. The insertion report gives late arrivals, so the early and late means of the same registers are kept beside
+# the midway one.
+set arrival_lines {}
+foreach clock [dict keys $references] {
+  set found [expr {[info commands top_sinks] ne "" ? [top_sinks $clock] : [::clock_arrival::sinks $clock]}]
+  if {[dict size $found] != 1} {
+    error "expected the registers of $clock at one corner, found [dict size $found]"
+  }
+  set pins [lindex $found 1]
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set sums {early 0.0 late 0.0}
+  dict for {pin -} $pins {
+    foreach {side delay} {early min late max} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $delay]
+      dict set sums $side [expr {[dict get $sums $side] + [ps [$path arrival]] - $rise}]
+    }
+  }
+  set count [dict size $pins]
+  set early [expr {[dict get $sums early] / $count}]
+  set late [expr {[dict get $sums late] / $count}]
+  set middle [mean_clock_arrival $clock]
+  if {abs(($early + $late) / 2 - $middle) > 0.05} {
+    error [format "the early and late arrivals of %s (%.2f and %.2f ps) do not give the mean of %.2f ps" $clock $early \
+      $late $middle]
+  }
+  puts [format "arrival %s: %d registers, early %.1f ps, late %.1f ps, midway %.1f ps" $clock $count $early $late \
+    $middle]
+  lappend arrival_lines [format "arrival %s %d %.1f %.1f %.1f" $clock $count $early $late $middle]
+}
+
 # adding zero turns a negative zero into zero
 set setup [expr {[sta::worst_slack -max] + 0.0}]
 set hold [expr {[sta::worst_slack -min] + 0.0}]
@@ -79,9 +111,10 @@ report_checks -path_delay min -format full_clock_expanded -digits 3 >> $report
 report_tns -digits 3 >> $report
 
 set scope [expr {$level eq "aec_top" ? "aec_top with [llength $partitions] partitions" : "aec_port alone"}]
-set lines [list "scope $scope" {*}$reference_lines [format "setup %.1f" $setup] [format "hold %.1f" $hold] \
-  [format "register setup %.1f" [lindex $internal 0]] [format "register hold %.1f" [lindex $internal 1]] \
-  [format "port setup %.1f" [lindex $port_slack 0]] [format "port hold %.1f" [lindex $port_slack 1]]]
+set lines [list "scope $scope" {*}$reference_lines {*}$arrival_lines [format "setup %.1f" $setup] \
+  [format "hold %.1f" $hold] [format "register setup %.1f" [lindex $internal 0]] \
+  [format "register hold %.1f" [lindex $internal 1]] [format "port setup %.1f" [lindex $port_slack 0]] \
+  [format "port hold %.1f" [lindex $port_slack 1]]]
 foreach failure $port_failures {
   lappend lines "fail $failure"
   puts "fail: $failure"

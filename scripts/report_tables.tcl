@@ -79,13 +79,45 @@ proc list_table {rows} {
   return $text
 }
 
-# reference pin of each clock's port budgets, from the records of one report
-proc reference_rows {references} {
-  set rows [list {mode corner clock "reference pin" "mean arrival (ps)"}]
+# a paragraph of text, its lines filled to at most 116 characters
+proc paragraph {text} {
+  set lines {}
+  set line ""
+  foreach word [regexp -all -inline {\S+} $text] {
+    if {$line ne "" && [string length "$line $word"] > 116} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trimleft "$line $word"]
+    }
+  }
+  lappend lines $line
+  return "[join $lines \n]\n"
+}
+
+# reference pin of each clock's port budgets, from the records of one report, with the register count and the early
+# and late means behind it where the report gives them
+proc reference_rows {references {arrivals {}}} {
+  set heading {mode corner clock "reference pin"}
+  if {[dict size $arrivals]} {
+    lappend heading registers "early mean (ps)" "late mean (ps)"
+  }
+  set rows [list [linsert $heading end "midway mean (ps)"]]
   dict for {key pins} $references {
     foreach {clock entry} $pins {
       lassign $entry pin mean
-      lappend rows [list {*}$key $clock "``$pin``" $mean]
+      set row [list {*}$key $clock "``$pin``"]
+      if {[dict size $arrivals]} {
+        if {![dict exists $arrivals $key $clock]} {
+          error "no arrival of $clock recorded at $key"
+        }
+        lassign [dict get $arrivals $key $clock] count early late middle
+        if {$middle ne $mean} {
+          error "the mean arrival of $clock at $key is recorded as $mean and as $middle"
+        }
+        lappend row $count $early $late
+      }
+      lappend rows [linsert $row end $mean]
     }
   }
   table $rows
@@ -100,6 +132,7 @@ switch $kind {
       "port setup (ps)" "port hold (ps)"}]
     set keys {setup hold "register setup" "register hold" "port setup" "port hold"}
     set references {}
+    set arrivals {}
     set failures {}
     foreach mode {func shift} {
       foreach corner $corners {
@@ -109,6 +142,8 @@ switch $kind {
           if {[regexp {^scope (.+)$} $line -> scope]} {
           } elseif {[regexp {^reference (\S+) (\S+) (-?[0-9.]+)$} $line -> clock pin mean]} {
             dict set references [list $mode $corner] $clock [list $pin $mean]
+          } elseif {[regexp {^arrival (\S+) (\d+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock count early late middle]} {
+            dict set arrivals [list $mode $corner] $clock [list $count $early $late $middle]
           } elseif {[regexp {^(setup|hold|register setup|register hold|port setup|port hold) (-?[0-9.]+)$} $line -> key value]} {
             dict set values $key $value
           } elseif {[regexp {^fail (.+)$} $line -> failure]} {
@@ -128,12 +163,18 @@ switch $kind {
     }
     set body "Timing of $scope from the routed netlists and extracted parasitics, one corner a session, with\npropagated clocks and the 5% derates of the constraints. Register figures leave out paths from and to ports, and port\nfigures cover every path that starts or ends at a port.\n\n"
     append body [table $rows]
+    set text "The input and output delays refer to the register nearest the mean clock arrival that the sign-off's SDC\
+      procedures compute. They take the rising-edge arrival at each edge-triggered register midway between early (0.95\
+      derate) and late (1.05 derate) and average it, leaving out memories and any register whose output is a clock."
     if {[string match aec_top* $scope]} {
-      append body "\nThe input and output delays refer to the register nearest the mean clock arrival at the top's own registers,\nwith the partitions' registers left out as the top's sign-off sees them through their timing views:\n\n"
-    } else {
-      append body "\nThe input and output delays refer to the register nearest the mean clock arrival:\n\n"
+      append text " The partitions' registers are left out too, since the top's sign-off sees the partitions through their\
+        timing views."
     }
-    append body [reference_rows $references]
+    append text " A budget counts from the reference register's own arrival, late for setup and early for hold. The\
+      Insertion and skew table gives late arrivals, so its rows compare with the late mean here, and it keeps divider\
+      flops on rows of their own where this mean counts them with the other registers."
+    append body \n[paragraph $text]\n
+    append body [reference_rows $references $arrivals]
     if {$failures ne {}} {
       append body "\nFailures:\n\n"
       foreach failure $failures {
@@ -157,9 +198,9 @@ switch $kind {
         if {[regexp {^scope (.+)$} $line -> scope]} {
         } elseif {[regexp {^reference (\S+) (\S+) (-?[0-9.]+)$} $line -> clock pin mean]} {
           dict set references [list func $corner] $clock [list $pin $mean]
-        } elseif {[regexp {^exception (.+)$} $line -> entry] && [string is list $entry] && [llength $entry] == 8} {
-          lassign $entry command reason launch capture endpoints setup hold covered
-          dict set exceptions $command $corner [list $reason $launch $capture $endpoints $covered]
+        } elseif {[regexp {^exception (.+)$} $line -> entry] && [string is list $entry] && [llength $entry] == 9} {
+          lassign $entry command reason launch capture endpoints setup hold covered status
+          dict set exceptions $command $corner [list $reason $launch $capture $endpoints $covered $status]
         } elseif {[regexp {^pair (\S+) (\S+) (\d+) (\S+) (\d+) (\S+)$} $line -> from to setups setup holds hold]} {
           dict set pairs [list $from $to] $corner [list $setups $setup $holds $hold]
         } elseif {[regexp {^fail (.+)$} $line -> failure]} {
@@ -196,7 +237,8 @@ switch $kind {
       append body "\nNo path runs from [join $empty {, or from }] in the design.\n"
     }
 
-    set rows [list {constraint reason launch capture endpoints "covered by"}]
+    set rows [list {constraint reason launch capture endpoints "flat session" "covered by"}]
+    set dropped 0
     set between {}
     dict for {command values} $exceptions {
       foreach corner $corners {
@@ -204,10 +246,14 @@ switch $kind {
           error "exception $command missing at $corner"
         }
       }
-      if {[lrange [dict get $values SS] 1 3] ne [lrange [dict get $values FF] 1 3]} {
+      if {[lrange [dict get $values SS] 1 3] ne [lrange [dict get $values FF] 1 3]
+          || [lindex [dict get $values SS] 5] ne [lindex [dict get $values FF] 5]} {
         error "exception $command names other paths at SS and FF"
       }
-      lassign [dict get $values SS] reason launch capture endpoints covered
+      lassign [dict get $values SS] reason launch capture endpoints covered status
+      if {$status ne "held"} {
+        incr dropped
+      }
       foreach from $launch {
         foreach to $capture {
           if {$from ne $to && $from in $functional && $to in $functional} {
@@ -215,9 +261,17 @@ switch $kind {
           }
         }
       }
-      lappend rows [list "``$command``" $reason [join $launch ", "] [join $capture ", "] $endpoints $covered]
+      lappend rows [list "``$command``" $reason [join $launch ", "] [join $capture ", "] $endpoints $status $covered]
     }
-    append body "\nThe timer holds these exceptions in the func mode, each from the constraint line below its written reason. Launch\nand capture are the clocks of the paths that the exception names, as the flat session times them (none for a port\nwithout an input delay).\n\n"
+    set text "These are the exceptions of the func constraints, each with the reason written above its line. Launch and\
+      capture are the clocks of the paths that the exception names, as the flat session times them (none for a port\
+      without an input delay). The flat session column says whether the flat timer holds the line."
+    if {$dropped} {
+      append text " It drops a line that ends at partition pins, because in the flat netlist they are hierarchical pins\
+        at which no path ends, and warns that it does. Such a line is never counted as held, and the column gives the\
+        warning and the relation at which its paths are timed instead."
+    }
+    append body \n[paragraph $text]\n
     append body [list_table $rows]
     if {![dict size $exceptions]} {
       error "no exception recorded"
@@ -225,7 +279,7 @@ switch $kind {
     if {$between eq {}} {
       append body "\nNone of them lies between two different clocks among [join $functional {, }].\n"
     }
-    append body "\nPort budgets refer to these registers:\n\n"
+    append body "\nPort budgets refer to these registers, each the one nearest the midway mean arrival that Flat timing derives:\n\n"
     append body [reference_rows $references]
     write_rst cross_clock.rst "Cross-clock paths" $body
     if {$failures ne {}} {
@@ -270,7 +324,14 @@ switch $kind {
       lassign [dict get $values FF] - low_fast mean_fast high_fast skew_fast
       lappend rows [list {*}$key $count $low_slow $mean_slow $high_slow $skew_slow $low_fast $mean_fast $high_fast $skew_fast $limit]
     }
-    set body "Clock arrival $scope, late, in ps. Skew is the spread of the late arrivals. Limits are 590 ps to\nclk_core flops and 700 ps to divided-clock flops, with 80 ps of skew within a partition.\n\n"
+    set body [paragraph "Arrival of the rising clock edge $scope at the clock pin of each edge-triggered flop and memory,\
+      in ps. Every figure is the late arrival, with the 1.05 derate on the cells and nets of the clock path, and skew is\
+      the spread of the late arrivals. Limits are 590 ps to clk_core flops and 700 ps to divided-clock flops, with 80 ps\
+      of skew within a partition. Each row counts the flops of one group on one clock and the sram row the memories,\
+      while divider flops and lockup latches stand in the second table. The mean arrival that the port budgets refer\
+      to (Flat timing) is taken midway between early and late arrival, so it lies below the late arrivals here, and it\
+      counts the divider flops with the other registers. Flat timing gives the late mean of the same registers beside\
+      it."]\n
     append body [table $rows]
 
     set reasons {

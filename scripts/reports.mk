@@ -64,9 +64,11 @@ vt-report:
 	LEVEL=$(REPORT_LEVEL) $(call run_session,scripts/vt_report.tcl,$(REPORT_DIR),vt) || { tail -5 $(REPORT_DIR)/vt.log; exit 1; }
 	grep -E '^slvt' $(REPORT_DIR)/vt.log
 
+FLOORPLAN_DIR ?= $(PORT_DIR)
+
 utilization-report:
 	mkdir -p $(REPORT_DIR)
-	$(call run_session,scripts/utilization_report.tcl,$(REPORT_DIR),utilization) || { tail -5 $(REPORT_DIR)/utilization.log; exit 1; }
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) $(call run_session,scripts/utilization_report.tcl,$(REPORT_DIR),utilization) || { tail -5 $(REPORT_DIR)/utilization.log; exit 1; }
 	grep -E '^utilization' $(REPORT_DIR)/utilization.log
 
 # static drop of both levels per rail, from the sign-off runs of both levels
@@ -126,6 +128,9 @@ report-cases: $(SIM_DIR)/cells.v
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/cross_clock_false.sdc \
 	  $(call run_session,scripts/cross_clock.tcl,$(CASE_DIR),cross_clock)
 	grep -E '^fail' $(CASE_DIR)/cross_clock.log
+	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/cross_clock_dropped.sdc \
+	  $(call run_session,scripts/cross_clock.tcl,$(CASE_DIR),cross_clock_dropped)
+	grep -E '^fail: .* the timer drops' $(CASE_DIR)/cross_clock_dropped.log
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/insertion_late.sdc \
 	  $(call run_session,scripts/insertion.tcl,$(CASE_DIR),insertion)
 	grep -E '^fail' $(CASE_DIR)/insertion.log
