@@ -196,7 +196,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views from the routed layouts of both levels, which it reads and does not rebuild. The
-manifest Alligator-EC hand-off lists each file with its size, checksum, run and commit.
+manifest Alligator-EC hand-off names the release and lists each file with its size, checksum, run and commit.
 
 =========  ===========================  ================================================================
 view       level                        content
@@ -204,18 +204,63 @@ view       level                        content
 GDS        ``aec_top``                  top layout with the partitions merged and the SRAM macros as empty
                                         cells, since the kit has no layout for them
 GDS        ``aec_port``                 partition layout
+LEF        ``aec_top``                  abstract with pins, blockages and the M7 supply straps
 LEF        ``aec_port``                 abstract with pins, blockages and the M6 supply pins
-Liberty    ``aec_port``                 SS, TT and FF, written one corner a session from constraints
-                                        without ``set_driving_cell``
+Liberty    ``aec_top``                  SS, TT and FF, written one corner a session from the routed top,
+                                        each partition read as its own Liberty view of the same corner
+Liberty    ``aec_port``                 SS, TT and FF, written one corner a session from the routed
+                                        partition
 netlist    ``aec_top``, ``aec_port``    routed Verilog with the scan chains stitched
 SPEF       ``aec_top``, ``aec_port``    one file a corner (SS, TT, FF)
 SDC        ``aec_top``, ``aec_port``    standalone, one file a level, mode (func, shift) and corner
 =========  ===========================  ================================================================
 
+A release may carry a partition that was changed by an ECO after the top was routed. The hand-off then takes the
+partition's files (layout, netlist, parasitics, abstract and Liberty views) from the folder given by
+``HANDOFF_PORT_DIR`` and the merged top GDS from ``HANDOFF_TOP_GDS``, while the top's own layout stays that of the
+routed top. The top's views are written again from that layout with the partition's views of the release, and every
+check below reads the partition of the release.
+
 The kit has one set of extraction rules, so the three SPEF files of a level are alike and do not model a corner of the
-wiring. The standalone constraints carry no procedure of the sign-off or environment variable. Each port delay refers to one
-named register, the one nearest the mean arrival in that corner. A file must therefore be read with the libraries and
-SPEF of its corner. The report Standalone constraints shows that each file gives the same worst slacks as the project's
-constraints. The report Partition views compares the arcs of the SS and FF Liberty views with the flat timing of the
-routed partition, within 5 ps. The ``rst_n`` arcs are listed there without a verdict, because the constraints bound that
-route by a maximum delay without clock latency.
+wiring. The standalone constraints carry no procedure of the sign-off or environment variable. Each port delay refers to
+one named register, the one nearest the mean arrival in that corner. A file must therefore be read with the libraries
+and SPEF of its corner. The report Standalone constraints shows that each file gives the same worst slacks as the
+project's constraints.
+
+Both levels' Liberty views are written from the functional constraints without ``set_driving_cell``, because the timing
+model would otherwise count the clock port's driver into every arc. Their clock-to-output arcs leave out the on-chip
+variation derate, which the reader's constraints apply to the block as to any cell. The top's LEF abstract is written
+in the SS session. Every arc of the top's views refers to ``clk_core``, since ``clk_half`` is generated inside the top.
+The residual and AXI4-Lite ports, which the top captures or launches on ``clk_half``, therefore need their two-cycle
+relation in the chip's constraints as a multicycle pair, as the top's own constraints give it to ``res`` at the
+partitions.
+
+The report Partition views compares the arcs of the partition's SS and FF views with the flat timing of the routed
+partition. The report Top views compares the arcs of the top's SS and FF views with the flat timing of both routed
+netlists, with each partition's parasitics read by its instance path, so that a path into a partition is measured at
+the partition's register and not at its pin. Both checks fail on an arc beyond the tolerance, on an arc or pin that
+only one side has, and on a pin group without a compared arc. The partition's tolerance is 5 ps, under the 8 ps hold
+uncertainty. The top's is also 5 ps. An arc of the top that crosses a partition pin joins the partition's own arc,
+found within 0.7 ps of flat timing, to a path of the top that both sessions time on the same netlist and parasitics,
+and such arcs were seen within 1.8 ps. Early AXI4-Lite paths, which lie wholly in the top, were seen up to 3.4 ps
+apart, because the session that writes the views from the routed database times inputs of one gate that switch
+together otherwise than the flat session on the netlists does. The TT views are not compared.
+
+The table gives the worst difference, flat timing less the view, of the top's views in run ``local``.
+
+==============  ======  ===========================  ======  =========================
+pin group       arcs    worst at SS (ps)             arcs    worst at FF (ps)
+==============  ======  ===========================  ======  =========================
+``sym_p*``      128     -0.1 ``sym_p1[0]`` setup     128     -0.1 ``sym_p1[0]`` setup
+``res_p*``      192     -0.0 ``res_p1[3]`` setup     192     +0.0 ``res_p3[9]`` hold
+``s_axi_*``     424     -3.4 ``s_axi_arvalid`` hold  424     -0.8 ``s_axi_araddr[8]`` hold
+``tx_code_p*``  640     -1.8 ``tx_code_p2[26]`` max  640     -1.2 ``tx_code_p0[2]`` max
+``ec_code_p*``  512     -1.3 ``ec_code_p2[29]`` max  512     -0.9 ``ec_code_p1[15]`` max
+``scan_*``      144     -1.4 ``scan_out[14]`` max    144     -1.3 ``scan_out[6]`` max
+``div_start``   4       -0.0 setup                   4       -0.0 setup
+==============  ======  ===========================  ======  =========================
+
+The ``rst_n`` and ``axi_rst_n`` arcs are listed in both reports without a verdict, because the constraints bound those
+routes by a maximum delay without clock latency, which a setup arc can't hold. The chip must not time these pins by
+the views' setup arcs (Resets). ``make handoff-cases`` shows that both checks refuse a view with one setup arc moved
+50 ps, and that the top's check refuses a view without a pin that has no arc (``scan_mode``).

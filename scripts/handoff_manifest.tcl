@@ -1,19 +1,24 @@
-lassign $argv handoff_dir work_dir run commit
+lassign $argv handoff_dir work_dir release run commit
+if {![regexp {^\d+\.\d+$} $release]} {
+  error "no release number: $release"
+}
 
 set views {slow typical fast}
 set contents {
   aec_top.gds "layout of the top"
   aec_top.v "routed netlist of the top"
   aec_port.gds "layout of the partition"
-  aec_port.lef "abstract of the partition"
   aec_port.v "routed netlist of the partition"
   constraints_check.rst "standalone constraints against the project's"
-  view_check.rst "partition views against flat timing"
 }
 set levels {aec_port "the partition" aec_top "the top"}
+dict for {level name} $levels {
+  dict set contents $level.lef "abstract of $name"
+  dict set contents $level.view_check.rst "timing views of $name against flat timing"
+}
 foreach view $views {
-  dict set contents aec_port_$view.lib "timing view of the partition, $view corner"
   dict for {level name} $levels {
+    dict set contents ${level}_$view.lib "timing view of $name, $view corner"
     dict set contents ${level}_$view.spef "parasitics of $name, $view corner"
     foreach mode {func shift} {
       dict set contents $level.$mode.$view.sdc "$mode constraints of $name, $view corner"
@@ -147,10 +152,11 @@ proc paragraph {text} {
   lappend lines $line ""
 }
 
-set lines [list "Alligator-EC hand-off" "=====================" ""]
-lappend lines {*}[paragraph "These files hand the top ``aec_top`` and its hardened partition ``aec_port``, which the\
-  top places four times, over to chip integration. They were built by run ``$run`` from commit ``$commit``, from the\
-  routed layouts of both levels."]
+set title "Alligator-EC hand-off, release $release"
+set lines [list $title [string repeat = [string length $title]] ""]
+lappend lines {*}[paragraph "These files hand release $release of the top ``aec_top`` and its hardened partition\
+  ``aec_port``, which the top places four times, over to chip integration. They were built by run ``$run`` from commit\
+  ``$commit``, from the routed layouts of both levels."]
 
 lappend lines "Parasitics" "----------" "" {*}[paragraph "The kit has one set of extraction rules, with a single\
   process corner, so the slow, typical and fast SPEF files of a level come from the same rules and do not model a\
@@ -166,8 +172,13 @@ lappend lines "Constraints" "-----------" "" {*}[paragraph "The standalone SDC f
 
 lappend lines "Views" "-----" "" {*}[paragraph "The partition's timing views were written from the routed partition\
   without port drivers. Its clock-to-output arcs hold delays without the on-chip variation derate, which the top's\
-  constraints apply to the partition as to any cell. ``view_check.rst`` compares the arcs at the partition pins with\
-  the flat timing of the routed partition."]
+  constraints apply to the partition as to any cell. ``aec_port.view_check.rst`` compares the arcs at the partition\
+  pins with the flat timing of the routed partition."]
+lappend lines {*}[paragraph "The top's abstract and timing views were written in the same way from the routed top,\
+  each partition read as its own timing view of the same corner. Every arc of the top's views counts from\
+  ``clk_core``, also at the ports that the top captures or launches on its ``clk_half``. ``aec_top.view_check.rst``\
+  compares the arcs at the top's pins with the flat timing of both routed levels, in which a path into a partition\
+  ends at the partition's register."]
 
 set rows {}
 foreach name $names {
@@ -188,4 +199,4 @@ lappend lines $rule
 set handle [open $handoff_dir/MANIFEST.rst w]
 puts $handle [join $lines \n]
 close $handle
-puts "manifest: [llength $rows] files, run $run, commit $commit"
+puts "manifest: [llength $rows] files, release $release, run $run, commit $commit"

@@ -98,7 +98,7 @@ proc read_flat {file} {
   if {![file exists $file]} {
     error "no flat timing in $file"
   }
-  set flat [dict create arcs {} bounds {} load {} slew {} derate {}]
+  set flat [dict create arcs {} bounds {} load {} slew {} derate {} ports {}]
   set handle [open $file]
   foreach line [split [string trim [read $handle]] \n] {
     if {[regexp {^(setup|hold|max|min) (\S+) (rise|fall) (-?[0-9.]+)$} $line -> check pin transition value]} {
@@ -107,6 +107,8 @@ proc read_flat {file} {
       dict set flat bounds "$pin setup $transition" $value
     } elseif {[regexp {^(load|slew|derate) (\S+) ([0-9.]+)$} $line -> kind name value]} {
       dict set flat $kind $name $value
+    } elseif {[regexp {^port (\S+) (input|output)$} $line -> name direction]} {
+      dict set flat ports $name $direction
     } else {
       error "unread line in $file: $line"
     }
@@ -119,6 +121,9 @@ proc read_flat {file} {
   }
   if {![dict exists $flat slew clk_core]} {
     error "no slew at clk_core in $file"
+  }
+  if {![dict size [dict get $flat ports]]} {
+    error "no port listed in $file"
   }
   return $flat
 }
@@ -143,6 +148,7 @@ proc view_arcs {library flat} {
   set root [read_liberty $library]
   set templates {}
   set view {}
+  set directions {}
   foreach group [dict get $root groups] {
     if {[dict get $group kind] eq "lu_table_template"} {
       dict set templates [dict get $group name] [dict get $group attributes]
@@ -152,6 +158,7 @@ proc view_arcs {library flat} {
     if {[dict get $cell kind] ne "cell"} continue
     foreach pin [pins $cell] {
       set name [dict get $pin name]
+      dict set directions $name [entry [dict get $pin attributes] direction]
       foreach timing [dict get $pin groups] {
         if {[dict get $timing kind] ne "timing"} continue
         set attributes [dict get $timing attributes]
@@ -187,12 +194,18 @@ proc view_arcs {library flat} {
       }
     }
   }
-  return $view
+  list $view $directions
+}
+
+# pin groups of each level, every one of which must have an arc compared
+set level_groups {
+  aec_port {sym* sym res* res hist* hist* cfg_* cfg_* tap_* tap_* port_ready port_ready tx_code* tx_code
+    ec_code* ec_code scan_* scan div_start div_start}
+  aec_top {sym_p* sym res_p* res s_axi_* s_axi tx_code_p* tx_code ec_code_p* ec_code scan_* scan div_start div_start}
 }
 
 proc pin_group {pin} {
-  foreach {pattern group} {sym* sym res* res hist* hist* cfg_* cfg_* tap_* tap_* port_ready port_ready tx_code* tx_code
-    ec_code* ec_code scan_* scan div_start div_start} {
+  foreach {pattern group} $::groups {
     if {[string match $pattern $pin]} {
       return $group
     }
@@ -200,14 +213,36 @@ proc pin_group {pin} {
   return other
 }
 
-lassign $argv tolerance report
+lassign $argv level tolerance report
+if {![dict exists $level_groups $level]} {
+  error "no pin groups for level $level"
+}
+set groups [dict get $level_groups $level]
+set group_names {}
+foreach {pattern group} $groups {
+  if {$group ni $group_names} {
+    lappend group_names $group
+  }
+}
 set rows {}
 set notes {}
 set failures {}
-foreach {corner library figures} [lrange $argv 2 end] {
+foreach {corner library figures} [lrange $argv 3 end] {
   set flat [read_flat $figures]
-  set view [view_arcs $library $flat]
+  lassign [view_arcs $library $flat] view directions
   set arcs [dict get $flat arcs]
+
+  # the view's pins against the ports of the layout
+  set ports [dict get $flat ports]
+  foreach name [lsort -dictionary [lsort -unique [concat [dict keys $ports] [dict keys $directions]]]] {
+    if {![dict exists $directions $name]} {
+      lappend failures "$corner $name: a port of the layout, not a pin of the view"
+    } elseif {![dict exists $ports $name]} {
+      lappend failures "$corner $name: a pin of the view, not a port of the layout"
+    } elseif {[dict get $ports $name] ne [dict get $directions $name]} {
+      lappend failures "$corner $name: [dict get $ports $name] in the layout, [dict get $directions $name] in the view"
+    }
+  }
 
   # pins whose flat paths are bounded by set_max_delay are shown, not judged
   # Such a bound ignores the clock latency, which the view's setup arc counts, so the two differ by design.
@@ -248,7 +283,7 @@ foreach {corner library figures} [lrange $argv 2 end] {
         [dict get $view $key] [dict get $arcs $key] $difference]
     }
   }
-  foreach group {sym res hist* cfg_* tap_* port_ready tx_code ec_code scan div_start other} {
+  foreach group [concat $group_names other] {
     if {![dict exists $worst $group]} {
       if {$group ne "other"} {
         lappend failures "$corner: no arc of group $group compared"
@@ -270,8 +305,10 @@ foreach row $rows {
   set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
 }
 set rule [join [lmap width $widths { string repeat = $width }] "  "]
-set lines [list "Partition views" "===============" "" \
-  "Worst difference in ps, flat timing less the view, of the arcs at the partition pins (tolerance $tolerance ps)." \
+set title [dict get {aec_port "Partition views" aec_top "Top views"} $level]
+set scope [dict get {aec_port "the partition pins" aec_top "the top's pins"} $level]
+set lines [list $title [string repeat = [string length $title]] "" \
+  "Worst difference in ps, flat timing less the view, of the arcs at $scope (tolerance $tolerance ps)." \
   "" $rule [string trimright [join [lmap width $widths cell $heading { format %-*s $width $cell }] "  "]] $rule]
 foreach row $rows {
   lappend lines [string trimright [join [lmap width $widths cell $row { format %-*s $width $cell }] "  "]]

@@ -1,27 +1,33 @@
-source [file dirname [info script]]/handoff_level.tcl
-
-if {$level ne "aec_port"} {
-  error "the view check times the partition alone"
-}
-
-# the functional constraints as the views are written, without port drivers
-# Every port delay is replaced below by a zero delay at the clk_core edge, so the mean arrival is not needed and a plain
-# clock stands in for the sign-off's SDC procedure.
+# the level's routed layout and functional constraints, without port drivers
+# The partition is timed alone, on the hand-off's parasitics. The top is timed flat, both routed netlists with each
+# partition's parasitics by its path, so that a path into a partition ends at the partition's register and not at its
+# pin.
 set ::env(PORT_DRIVERS) 0
-proc at_mean_arrival {clock} {
-  list -clock $clock
-}
-read_sdc constraints/aec_port.func.sdc
-set_propagated_clock [all_clocks]
+if {$::env(LEVEL) eq "aec_top"} {
+  set ::env(MODE) func
+  source [file dirname [info script]]/load_level.tcl
+} else {
+  source [file dirname [info script]]/handoff_level.tcl
 
+  # Every port delay is replaced below by a zero delay at the clk_core edge, so the mean arrival is not needed and a
+  # plain clock stands in for the sign-off's SDC procedure.
+  proc at_mean_arrival {clock} {
+    list -clock $clock
+  }
+  read_sdc constraints/aec_port.func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# every port delay at the clk_core edge, as the timing model counts its arcs
+# A delay without -add_delay takes the place of those of other clocks, so the clk_half ports count from clk_core too.
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay 0 -clock clk_core $inputs
 set_output_delay 0 -clock clk_core $outputs
 
 # loads and derates as the timer holds them
-write_sdc $out_dir/view_timing.$corner.sdc
-set handle [open $out_dir/view_timing.$corner.sdc]
+write_sdc $out_dir/view_timing.$level.$corner.sdc
+set handle [open $out_dir/view_timing.$level.$corner.sdc]
 set text [read $handle]
 close $handle
 set lines {}
@@ -33,6 +39,14 @@ foreach {-> side value} [regexp -all -inline -line {^set_timing_derate(?: -cell_
 }
 foreach port [concat [get_ports clk_core] $inputs] {
   lappend lines "slew [get_full_name $port] [get_property $port slew_max]"
+}
+
+# every signal port, so that a pin missing from the view is seen
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction in {input output}} {
+    lappend lines "port [get_full_name $port] $direction"
+  }
 }
 
 # the worst of the paths that a pin starts or ends, as its view's arc counts it, by kind of check
@@ -80,7 +94,7 @@ foreach port $outputs {
   }
 }
 
-set handle [open $out_dir/view_timing.$corner.txt w]
+set handle [open $out_dir/view_timing.$level.$corner.txt w]
 puts $handle [join $lines \n]
 close $handle
-puts "view timing $corner: [llength $lines] lines"
+puts "view timing $level $corner: [llength $lines] lines"

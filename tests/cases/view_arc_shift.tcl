@@ -1,8 +1,7 @@
-lassign $argv source target
-set pin {sym[3]}
+lassign $argv source target pin
 set shift 50
 
-# copy of a partition view with the setup arc of one pin moved 50 ps later
+# copy of a view with the setup arc of one pin moved 50 ps later
 set handle [open $source]
 set lines [split [read $handle] \n]
 close $handle
