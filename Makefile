@@ -113,9 +113,10 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out build/ci/$(TOP)_early
 
 # the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
-# the partition's flow through global placement with its equivalence and floorplan checks, and the early constraint
-# checks of both levels
+# the partition's flow through global placement with its equivalence and floorplan checks, the early constraint
+# checks of both levels, and the function checks of the release 1.1 configurations on the patched sources
 CI_CHECKS := lock,design,bench,mutants,coverage
+ECO_CI_CHECKS := lock,design,bench
 
 ci: tools-present
 	signoff run signoff/$(PORT).toml --only $(CI_CHECKS) --out build/ci/$(PORT)_function
@@ -129,6 +130,10 @@ ci: tools-present
 	$(MAKE) views-placed
 	$(MAKE) -o $(PORT_DIR)/$(PORT).lef early
 	@echo "ci: early checks of $(PORT) and $(TOP) on their placed layouts passed"
+	$(MAKE) eco-sources
+	signoff run signoff/$(PORT)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(PORT)_eco_function
+	signoff run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(TOP)_eco_function
+	@echo "ci: release 1.1 sign-off checks $(ECO_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -197,7 +202,12 @@ signoff-port: $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
 # top back end and the project's own reports
 include flow/aec_top/backend.mk
 include scripts/reports.mk
+include eco/ec_clamp/eco.mk
 
+# the hand-off carries release 1.1, whose partition is the ECO of release 1.0 and whose top keeps its 1.0 layout
+RELEASE := 1.1
+HANDOFF_PORT_DIR := $(PORT_ECO_DIR)
+HANDOFF_TOP_GDS := $(TOP_ECO_DIR)/final.gds
 include scripts/handoff.mk
 
 # layout pictures of the final layouts for runs/, drawn by OpenROAD without a display
@@ -212,15 +222,20 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 	$(call picture,$(TOP_DIR)/final.def,$(PICTURE_DIR)/$(TOP)_cells.png,0.25,$(PORT_DIR)/$(PORT).lef,1)
 	rm -f $(PICTURE_DIR)/*.png.log
 
-# every level from the sources to GDS, the sign-off command on both, and the project's own reports
+# every level from the sources to GDS, release 1.0 and the ECO of release 1.1, the sign-off command on all four
+# configurations, the project's own reports on the current release's layouts, and its hand-off
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 signoff:
 	$(MAKE) gds-port abstract-port
 	$(MAKE) gds-top
+	$(MAKE) eco-port abstract-port-eco $(PORT_ECO_DIR)/synth.v
+	$(MAKE) eco-top
 	status=0; \
 	signoff run signoff/$(PORT).toml --out build/signoff_port_full || status=1; \
 	signoff run signoff/$(TOP).toml --out build/signoff_top_full || status=1; \
-	$(MAKE) -k reports report-cases || status=1; \
+	signoff run signoff/$(PORT)_eco.toml --out build/signoff_port_eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff_top_eco || status=1; \
+	$(MAKE) -k reports report-cases $(ECO_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-cases || status=1; \
 	exit $$status

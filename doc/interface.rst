@@ -86,7 +86,7 @@ The transmit code of lane ``i`` is the ``TX_LEVEL`` field for the symbol's code.
 
     ``ec = sat8((y + 2^(s-1)) >>> s)``,  ``s = 4 + EC_SHIFT``
 
-where ``sat8`` clamps to -128 .. 127 and ``y`` is the replica of symbol ``n = 4e + i``:
+where ``sat8`` clamps to -127 .. 127 and ``y`` is the replica of symbol ``n = 4e + i``:
 
     ``y[n] = sum(k=0..15) h[k] x[n-k] + sum(w=0,1) a_w sum(k=0..F-1) v_w[k] x[n - D_w - k]``
 
@@ -95,6 +95,9 @@ symbols. The taps are the values that the tap registers hold in cycle ``e``. ``a
 valid for cycle ``e`` (see Far windows), else 0. ``y`` is exact in 28 bits. ``TX_LEVEL`` and ``EC_SHIFT`` are taken as
 the partition holds them in cycle ``e + 3``. A register write at half edge ``H`` is held by the partition from cycle
 ``H + 1``, so codes seen from edge ``H + 3`` on use it.
+
+Release 1.0 clamped at -128, which left a replica that saturated at both ends with half a step of DC offset in the
+hybrid.
 
 While the port's datapath is in reset both code buses are 0. After it leaves reset, codes stay 0 until the codes of the
 first symbols sampled out of reset appear five edges later.

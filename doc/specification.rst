@@ -612,3 +612,43 @@ SRAM views
 Both macros have a Liberty view at the typical corner only. Timing at the SS and FF corners uses that view with a 10%
 derate on the macro arcs. Each figure that rests on it (the history read path, the tap store paths, the clock arrival
 at the SRAM pins and the macro power) is an estimate and is marked as such in the results.
+
+Release 1.1
+-----------
+
+Release 1.1 narrows the cancellation-code clamp to -127 .. 127 (Interface, Symbol and code ports), so that a replica
+that saturates at both ends carries no half-step DC offset into the hybrid. The transmit codes, the latency, the
+adaptation and every register are those of release 1.0.
+
+The change is made as an ECO on the signed-off release 1.0 layouts. The release 1.0 sources, constraints and flow
+scripts are unchanged, so make still rebuilds the release 1.0 databases. The RTL, model and testbench changes are
+patches in ``eco/ec_clamp``, which make applies to a copy of the sources under ``build/``. The testbench copy adds the
+``clamp`` run.
+
+Gate change
+~~~~~~~~~~~
+
+The new clamp differs from the old one only where the old one gave -128 (``8'h80``), which becomes -127 (``8'h81``).
+The next value of each lane's stage 5 cancellation-code register (``ec_scaled``) therefore differs in bit 0 alone:
+
+    ``d0' = d0 | (d7 & !d6 & !d5 & !d4 & !d3 & !d2 & !d1)``
+
+where ``d7`` .. ``d0`` are the lane's release 1.0 register inputs. These already hold the synchronous reset and the
+valid gating, which give 0 and never match the decode. The decode takes two NOR3 cells and one AO31 cell a lane, 12
+cells for the four lanes. The sign-off's equivalence check proves the changed netlist against the synthesis of the
+patched RTL.
+
+Layout change
+~~~~~~~~~~~~~
+
+The partition's ECO script (``eco/ec_clamp/aec_port.tcl``) starts from the routed release 1.0 database. It finds the 32
+``ec_scaled`` registers by name and builds each lane's decode from their input nets. Each new cell is placed in the
+nearest run of fill cells beside the lane's bit 0 register, where the fill under it is taken out, and no other cell
+moves. Only the 44 nets that the change touches are routed again. The script then fills, extracts and writes the
+layout, and make writes the partition's GDS, abstract and timing views from it as for release 1.0. Scan chains and the
+clock tree are those of release 1.0.
+
+The top's own layout is that of release 1.0. Its GDS is merged again with the changed partition, and the top is signed
+off again with the partition's new views and sign-off report. Each level has its own sign-off configuration for the
+ECO, with the same limits, a frozen table whose start is the level's release 1.0 database, and the ECO's own goals:
+no release 1.0 cell moved or removed, and at most 24 cells added, twice the count that the gate change needs.

@@ -1,0 +1,80 @@
+# release 1.1, the symmetric cancellation-code clamp, as an ECO on the signed-off release 1.0 layouts
+ECO := ec_clamp
+ECO_SRC := build/eco/$(ECO)
+ECO_PATCHES := $(addprefix eco/$(ECO)/,rtl.patch model.patch tb.patch)
+PORT_ECO_DIR := build/$(PORT)_eco
+TOP_ECO_DIR := build/$(TOP)_eco
+
+# patched copy of the sources, with file lists that name the copy
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(TOP_RTL) $(PORT_LIST) $(TOP_LIST) model/aec_model_pkg.sv tb/aec_tb.sv
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(PORT_LIST) > $(ECO_SRC)/port.f
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(TOP_LIST) > $(ECO_SRC)/top.f
+	touch $@
+
+# the patched partition synthesized alone, which the ECO's equivalence check proves the layout against
+$(PORT_ECO_DIR)/synth.v: $(ECO_SRC)/applied $(PORT_SDC) tools/synth.tcl flow/kit.tcl
+	$(call synthesize,$(PORT),$(PORT_ECO_DIR),$(ECO_SRC)/port.f,,$(PORT_SDC))
+
+# the gate change on the routed partition, routed, filled and extracted
+eco-port: $(PORT_ECO_DIR)/final.gds
+
+$(PORT_ECO_DIR)/final.def $(PORT_ECO_DIR)/final.v $(PORT_ECO_DIR)/final.spef: $(PORT_ECO_DIR)/final.odb
+
+$(PORT_ECO_DIR)/final.odb: $(PORT_DIR)/final.odb $(PORT_DIR)/final.spef eco/$(ECO)/$(PORT).tcl $(PORT_SDC) \
+  $(FLOW_COMMON) flow/$(PORT)/setup.tcl
+	mkdir -p $(PORT_ECO_DIR)
+	START_DB=$(PORT_DIR)/final.odb START_SPEF=$(PORT_DIR)/final.spef $(REPAIR_CORNERS) \
+	  $(call layout,$(PORT),$(PORT_ECO_DIR),eco/$(ECO)/$(PORT).tcl,$(PORT_SDC),eco)
+	grep -E '^eco:' $(PORT_ECO_DIR)/eco.log
+
+$(PORT_ECO_DIR)/final.gds: $(PORT_ECO_DIR)/final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(PORT_ECO_DIR)/final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd out=$@ > $(PORT_ECO_DIR)/gds.log 2>&1 \
+	  || { cat $(PORT_ECO_DIR)/gds.log; exit 1; }
+	tail -1 $(PORT_ECO_DIR)/gds.log
+
+# abstract and timing views, one corner a session
+abstract-port-eco: $(PORT_ECO_DIR)/$(PORT).lef
+
+$(PORT_ECO_DIR)/$(PORT).lef: $(PORT_ECO_DIR)/final.odb flow/$(PORT)/abstract.tcl
+	CORNER=SS $(call layout,$(PORT),$(PORT_ECO_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
+	CORNER=TT $(call layout,$(PORT),$(PORT_ECO_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_typical)
+	CORNER=FF $(call layout,$(PORT),$(PORT_ECO_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
+
+# the top's layout stays as signed off; only its GDS takes the new partition
+eco-top: $(TOP_ECO_DIR)/final.gds
+
+ECO_TOP_GDS_LEFS := $(filter-out $(PORT_DIR)/$(PORT).lef,$(TOP_GDS_LEFS)) $(PORT_ECO_DIR)/$(PORT).lef
+ECO_TOP_GDS_CELLS := $(filter-out $(PORT_DIR)/final.gds,$(TOP_GDS_CELLS)) $(PORT_ECO_DIR)/final.gds
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_ECO_DIR)/final.gds $(PORT_ECO_DIR)/$(PORT).lef scripts/gds_merge.py
+	mkdir -p $(TOP_ECO_DIR)
+	klayout -zz -r scripts/gds_merge.py -rd design=$(TOP_DIR)/final.def -rd lefs="$(ECO_TOP_GDS_LEFS)" \
+	  -rd cells="$(ECO_TOP_GDS_CELLS)" -rd empty="fakeregfile_64x64 fakeram7_64x21" \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd out=$@ > $(TOP_ECO_DIR)/gds.log 2>&1 \
+	  || { cat $(TOP_ECO_DIR)/gds.log; exit 1; }
+	tail -1 $(TOP_ECO_DIR)/gds.log
+
+# sign-off of both levels after the ECO
+signoff-port-eco: $(PORT_ECO_DIR)/final.gds $(PORT_ECO_DIR)/synth.v $(PORT_ECO_DIR)/$(PORT).lef
+	signoff run signoff/$(PORT)_eco.toml --out build/signoff_port_eco
+
+signoff-top-eco: $(TOP_ECO_DIR)/final.gds
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff_top_eco
+
+.PHONY: eco-sources eco-port abstract-port-eco eco-top signoff-port-eco signoff-top-eco
+
+# the project's own reports on the changed layouts, whose tables in runs/ then hold release 1.1
+ECO_REPORT_VARS := PORT_DIR=$(PORT_ECO_DIR) FLOORPLAN_DIR=$(PORT_DIR) REPORT_DIR=build/reports_eco \
+  IR_PORT_DIR=build/signoff_port_eco/ir IR_TOP_DIR=build/signoff_top_eco/ir
+
+reports-eco:
+	$(MAKE) -k reports report-cases $(ECO_REPORT_VARS)
+
+.PHONY: reports-eco

@@ -1,0 +1,98 @@
+include = "signoff/aec_top.limits.toml"
+design = "designs/aec_top_eco.json"
+
+# the partition's timing views, one a corner; an early run may point all three at one view
+[vars]
+port_views = "build/aec_port_eco"
+port_typical = "typical"
+port_fast = "fast"
+
+# the top's own layout is release 1.0's; its GDS takes the changed partition
+[files]
+synth = "build/aec_top/synth.v"
+def = "build/aec_top/final.def"
+gds = "build/aec_top_eco/final.gds"
+
+[frozen]
+start = "build/aec_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aec_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aec_top.shift.sdc"]
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.sv"]
+
+# hardened partition
+[[macro]]
+name = "aec_port"
+lef = "build/aec_port_eco/aec_port.lef"
+gds = "build/aec_port_eco/final.gds"
+report = "build/signoff_port_eco/report.json"
+lib = { slow = "$port_views/aec_port_slow.lib", typical = "$port_views/aec_port_$port_typical.lib", fast = "$port_views/aec_port_$port_fast.lib" }
+
+# ports the specification leaves to the implementation
+[[timing.port]]
+name = ["div_start"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# lockup latches of the top's two scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from one clock tree to another, here around the half divider at the tree root, so that shift keeps its hold margin"
+
+# reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port0", "u_port1", "u_port2", "u_port3"]
+modes = ["func"]
+reason = "each partition takes rst_n at its pin into its own two-flop synchronizer, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted and released at any phase and meet only the first stages of the top's synchronizers"
