@@ -228,8 +228,8 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 signoff:
 	$(MAKE) gds-port abstract-port
 	$(MAKE) gds-top
-	$(MAKE) eco-port abstract-port-eco $(PORT_ECO_DIR)/synth.v
-	$(MAKE) eco-top
+	$(MAKE) eco-clamp-port eco-clamp-views
+	$(MAKE) eco-clamp-top
 	status=0; \
 	signoff run signoff/$(PORT).toml --out build/signoff_port_full || status=1; \
 	signoff run signoff/$(TOP).toml --out build/signoff_top_full || status=1; \

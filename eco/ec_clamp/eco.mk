@@ -22,7 +22,7 @@ $(PORT_ECO_DIR)/synth.v: $(ECO_SRC)/applied $(PORT_SDC) tools/synth.tcl flow/kit
 	$(call synthesize,$(PORT),$(PORT_ECO_DIR),$(ECO_SRC)/port.f,,$(PORT_SDC))
 
 # the gate change on the routed partition, routed, filled and extracted
-eco-port: $(PORT_ECO_DIR)/final.gds
+eco-clamp-port: $(PORT_ECO_DIR)/final.gds $(PORT_ECO_DIR)/synth.v
 
 $(PORT_ECO_DIR)/final.def $(PORT_ECO_DIR)/final.v $(PORT_ECO_DIR)/final.spef: $(PORT_ECO_DIR)/final.odb
 
@@ -40,7 +40,7 @@ $(PORT_ECO_DIR)/final.gds: $(PORT_ECO_DIR)/final.odb scripts/gds_merge.py
 	tail -1 $(PORT_ECO_DIR)/gds.log
 
 # abstract and timing views, one corner a session
-abstract-port-eco: $(PORT_ECO_DIR)/$(PORT).lef
+eco-clamp-views: $(PORT_ECO_DIR)/$(PORT).lef
 
 $(PORT_ECO_DIR)/$(PORT).lef: $(PORT_ECO_DIR)/final.odb flow/$(PORT)/abstract.tcl
 	CORNER=SS $(call layout,$(PORT),$(PORT_ECO_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
@@ -48,7 +48,7 @@ $(PORT_ECO_DIR)/$(PORT).lef: $(PORT_ECO_DIR)/final.odb flow/$(PORT)/abstract.tcl
 	CORNER=FF $(call layout,$(PORT),$(PORT_ECO_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
 
 # the top's layout stays as signed off; only its GDS takes the new partition
-eco-top: $(TOP_ECO_DIR)/final.gds
+eco-clamp-top: $(TOP_ECO_DIR)/final.gds
 
 ECO_TOP_GDS_LEFS := $(filter-out $(PORT_DIR)/$(PORT).lef,$(TOP_GDS_LEFS)) $(PORT_ECO_DIR)/$(PORT).lef
 ECO_TOP_GDS_CELLS := $(filter-out $(PORT_DIR)/final.gds,$(TOP_GDS_CELLS)) $(PORT_ECO_DIR)/final.gds
@@ -62,19 +62,19 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.odb $(PORT_ECO_DIR)/final.gds $(PORT_
 	tail -1 $(TOP_ECO_DIR)/gds.log
 
 # sign-off of both levels after the ECO
-signoff-port-eco: $(PORT_ECO_DIR)/final.gds $(PORT_ECO_DIR)/synth.v $(PORT_ECO_DIR)/$(PORT).lef
+signoff-clamp-port: $(PORT_ECO_DIR)/final.gds $(PORT_ECO_DIR)/synth.v $(PORT_ECO_DIR)/$(PORT).lef
 	signoff run signoff/$(PORT)_eco.toml --out build/signoff_port_eco
 
-signoff-top-eco: $(TOP_ECO_DIR)/final.gds
+signoff-clamp-top: $(TOP_ECO_DIR)/final.gds
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff_top_eco
 
-.PHONY: eco-sources eco-port abstract-port-eco eco-top signoff-port-eco signoff-top-eco
+.PHONY: eco-sources eco-clamp-port eco-clamp-views eco-clamp-top signoff-clamp-port signoff-clamp-top
 
 # the project's own reports on the changed layouts, whose tables in runs/ then hold release 1.1
 ECO_REPORT_VARS := PORT_DIR=$(PORT_ECO_DIR) FLOORPLAN_DIR=$(PORT_DIR) REPORT_DIR=build/reports_eco \
   IR_PORT_DIR=build/signoff_port_eco/ir IR_TOP_DIR=build/signoff_top_eco/ir
 
-reports-eco:
+reports-clamp:
 	$(MAKE) -k reports report-cases $(ECO_REPORT_VARS)
 
-.PHONY: reports-eco
+.PHONY: reports-clamp
