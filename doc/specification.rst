@@ -650,5 +650,9 @@ clock tree are those of release 1.0.
 
 The top's own layout is that of release 1.0. Its GDS is merged again with the changed partition, and the top is signed
 off again with the partition's new views and sign-off report. Each level has its own sign-off configuration for the
-ECO, with the same limits, a frozen table whose start is the level's release 1.0 database, and the ECO's own goals:
-no release 1.0 cell moved or removed, and at most 24 cells added, twice the count that the gate change needs.
+ECO, with the same limits, a frozen table and the ECO's own goals. The partition's table starts from its release 1.0
+layout and keeps the ports, pins, pin order, outline, placement and clock tree, and its goals allow no release 1.0 cell
+moved or removed and at most 24 cells added, twice the count that the gate change needs. The top's layout file is the
+release 1.0 file itself, so its physical kinds stay by construction. The sign-off refuses to compare a layout with
+itself, so the top's table compares the ports, netlist, clock tree and logic with the release 1.0 netlist, and its
+goals allow no cell added, removed or resized.

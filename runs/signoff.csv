@@ -17,6 +17,24 @@ aec_port,setup_slack_ns,0.003396
 aec_port,synth_cells,38164
 aec_port,timed_endpoints,17302
 aec_port,wire_length_um,258052
+aec_port_eco,bench_cycles,3442
+aec_port_eco,bench_ec_latency_cycles,6
+aec_port_eco,bench_loop_latency_cycles,10
+aec_port_eco,bench_symbols_per_cycle,4
+aec_port_eco,bench_tx_latency_cycles,6
+aec_port_eco,cell_area_um2,6243.56
+aec_port_eco,core_area_um2,10125.5
+aec_port_eco,die_area_um2,10574.2
+aec_port_eco,excepted_endpoints,4
+aec_port_eco,exceptions,8
+aec_port_eco,hold_slack_ns,0.009843
+aec_port_eco,max_delays_ns,1
+aec_port_eco,period_ns,1
+aec_port_eco,power_mw,16.028
+aec_port_eco,setup_slack_ns,0.009075
+aec_port_eco,synth_cells,38518
+aec_port_eco,timed_endpoints,17302
+aec_port_eco,wire_length_um,256483
 aec_top,bench_cycles,3442
 aec_top,bench_ec_latency_cycles,6
 aec_top,bench_loop_latency_cycles,10
@@ -37,3 +55,23 @@ aec_top,setup_slack_ns,0
 aec_top,synth_cells,6474
 aec_top,timed_endpoints,14248
 aec_top,wire_length_um,291787
+aec_top_eco,bench_cycles,3442
+aec_top_eco,bench_ec_latency_cycles,6
+aec_top_eco,bench_loop_latency_cycles,10
+aec_top_eco,bench_symbols_per_cycle,4
+aec_top_eco,bench_tx_latency_cycles,6
+aec_top_eco,cell_area_um2,2368.1
+aec_top_eco,code_latency_difference,0
+aec_top_eco,core_area_um2,73957.1
+aec_top_eco,die_area_um2,75436.6
+aec_top_eco,excepted_endpoints,120
+aec_top_eco,exceptions,10
+aec_top_eco,hold_slack_ns,0.008222
+aec_top_eco,max_delays_ns,1
+aec_top_eco,multicycles,3
+aec_top_eco,period_ns,1
+aec_top_eco,power_mw,223.719
+aec_top_eco,setup_slack_ns,0
+aec_top_eco,synth_cells,6474
+aec_top_eco,timed_endpoints,14248
+aec_top_eco,wire_length_um,291787
