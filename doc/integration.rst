@@ -6,6 +6,10 @@ Alligator-EC is delivered as the hard block ``aec_top``, which contains four pla
 AXI4-Lite master, the reset controller and the scan controller. Ports, registers and their cycle behaviour are defined
 in Interface, and the limits in Specification.
 
+This is release 1.1. Its ports, pins, outline and constraints are those of release 1.0, its views are written again
+from the changed partition, and the cancellation codes ``ec_code_p*`` now range over -127 .. 127, where release 1.0
+also gave -128.
+
 The SRAM macros have timing views at the typical corner only. Their timing at SS and FF is that view with a 10% derate,
 and their power is the specification's assumption. Each figure here that rests on a history bank or a tap store (the
 SRAM clock pins, the paths through the macros, the static drop) is therefore an estimate.
@@ -246,7 +250,7 @@ and such arcs were seen within 1.8 ps. Early AXI4-Lite paths, which lie wholly i
 apart, because the session that writes the views from the routed database times inputs of one gate that switch
 together otherwise than the flat session on the netlists does. The TT views are not compared.
 
-The table gives the worst difference, flat timing less the view, of the top's views in run ``local``.
+The table gives the worst difference, flat timing less the view, of the top's views of release 1.1 in run ``ms3``.
 
 ==============  ======  ===========================  ======  =========================
 pin group       arcs    worst at SS (ps)             arcs    worst at FF (ps)

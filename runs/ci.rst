@@ -51,3 +51,15 @@ It passed from a clean clone of commit 824be1c, which names release 1.0, in 964 
 
 After the final read of the change, the commit mark was computed once for the tables and the manifest (commit
 408a339), and CI passed from a clean clone of it in 893 s (run ci7).
+
+From commit 21c3c7e CI also runs the lock, design and bench checks of both release 1.1 configurations on the patched
+sources. It passed from a clean clone of that commit in 1,585 s (run ci8), while a sign-off run of the partition used
+the same machine, with a sixth line::
+
+    ci: release 1.1 sign-off checks lock,design,bench of aec_port and aec_top passed on the patched sources
+
+The two new checks took 71 s and 109 s in that run. The mutants took 323 s and 630 s, against 200 s and 369 s in
+ci7 on a quiet machine, so this run does not show whether CI keeps to the 20 minutes that it aims at.
+
+CI passed from a clean clone of commit 1bcf243, which records the release 1.1 figures, in 1,256 s (run ci9), with the
+same six lines, while the clean rebuild ms3 ran its sign-offs on the same machine.

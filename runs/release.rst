@@ -44,3 +44,51 @@ insertion tables equal those of run rp2; the tables in ``runs/`` are now those o
 18 chains, and every bad case was refused. The report tables and the manifest of this run were first marked dirty by
 the run's own records in ``runs/``; the mark now leaves ``runs/`` out (commit da37e6a), and the tables were written
 again from the run's logs with the release commit.
+
+Release 1.1
+===========
+
+The release runs of the ECO configurations were made on the working build at commit 1bcf243, after the recording
+runs se1 and se2 (``runs/ec_clamp.rst``). The partition's layouts are those of run e1, and the top's layout is that of
+release 1.0.
+
+=====  ============  ===========================================================================  ==============
+run    level         verdict                                                                      record
+=====  ============  ===========================================================================  ==============
+rl3    aec_port_eco  SIGNOFF PASS aec_port_eco: 29 passed; not applicable: macros, antenna,         20 of 20 items
+                     rebuilt, levels, faults
+rl4    aec_top_eco   SIGNOFF PASS aec_top_eco: 31 passed; not applicable: antenna, rebuilt,        22 of 22 items
+                     faults
+=====  ============  ===========================================================================  ==============
+
+Both frozen tables passed (6 of 6 items in the partition, 4 of 4 in the top), the partition's goals (no cell moved or
+removed, 12 added against 24) and the top's (no cell added, removed or resized) passed, and the top's levels check
+read the partition's report of rl3.
+
+Clean rebuild at the release commit (run ms3)
+---------------------------------------------
+
+``make signoff REPORT_RUN=ms3 HANDOFF_RUN=ms3`` ran in a clean clone of commit 1bcf243, with an empty build folder,
+and finished after 8,027 s, while rl3, rl4 and CI run ci9 used the same machine. It rebuilt release 1.0 from the RTL
+to GDS at both levels, the patched sources, their synthesis and the ECO, ran the sign-off on all four configurations,
+the project's reports on the release 1.1 layouts with their bad cases, and the hand-off of release 1.1 with its bad
+cases::
+
+    SIGNOFF PASS aec_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aec_port_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    reset-xcheck: aec_port netlist and aec_top netlist pass
+    pass VDD: partition 0.73% (clkbuf_leaf_31__04395_), top 1.27% (FILLER_73_6870), top at the partition pins 0.29% (u_port3), sum 1.02%
+    pass VSS: partition 0.68% (_52955_), top 1.53% (rebuffer1914), top at the partition pins 0.32% (u_port0), sum 1.00%
+    standalone constraints: 114 figures equal to 0.1 ps
+    view check: 20 pin groups within 5 ps
+    view check: 14 pin groups within 5 ps
+    manifest: 33 files, release 1.1, run ms3, commit 1bcf243
+
+Every record check passed (20, 22, 20 and 22 items). The clone lies outside the project's usual place, so its lock
+check had no locked copy to compare with and stood as not applicable; the release runs rl3 and rl4 passed it. The
+rebuilt ``final.def``, ``final.v`` and GDS of both release 1.0 levels, and the changed partition's ``final.def``,
+``final.v``, GDS, LEF and slow Liberty view and the top's merged GDS, are byte-identical to those of the working build
+that rl3 and rl4 judged. The release 1.0 ``final.def`` and ``final.v`` of both levels are also byte-identical to those
+of run ms2. The GDS files now carry no dates, so they are compared byte for byte too.

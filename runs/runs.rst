@@ -43,10 +43,19 @@ rl2       dc5ee3c     aec_top      release sign-off: SIGNOFF PASS   0          0
 ms2       73d5b9a     both         make signoff from a clean clone  0          0           +8.2    -             0      75,437 um2
 ci6       824be1c     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci7       408a339     both         the whole CI from a clean clone  -          -           -       -             -      -
+e1        21c3c7e     aec_port     release 1.1 ECO, final, GDS      0 (+5.3)   0           +10.0   -             0      6,244 um2
+se1       21c3c7e     aec_port     ECO sign-off: SIGNOFF PASS       +9.1       0           +9.8    -             0      6,244 um2
+se2       1bcf243     aec_top      ECO sign-off: SIGNOFF PASS       0          0           +8.2    -             0      75,437 um2
+ci8       21c3c7e     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci9       1bcf243     both         the whole CI from a clean clone  -          -           -       -             -      -
+rl3       1bcf243     aec_port     ECO release run: SIGNOFF PASS    +9.1       0           +9.8    -             0      6,244 um2
+rl4       1bcf243     aec_top      ECO release run: SIGNOFF PASS    0          0           +8.2    -             0      75,437 um2
+ms3       1bcf243     both         make signoff, 1.0 and its ECO    0          0           +8.2    -             0      75,437 um2
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
-For p1 the worst slack is shown in parentheses; WNS counts only negative slack. The area of a placement is the
-partition's placed utilization or the top's die in um.
+For p1 and e1 the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1 are the
+router's timer's, those of the sign-off runs the sign-off's. The area of a placement is the partition's placed
+utilization or the top's die in um.
 
 Records:
 
@@ -61,7 +70,11 @@ Records:
 - ``power_grid.rst``: g1 to g7, the grids of the top fed over its M7 pins
 - ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci7
 - ``release.rst``: rl1 and rl2, and the clean rebuild at the release commit
-- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run rp2
+- ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1
+- ``release.rst``: rl3, rl4 and ms3, the release runs of 1.1 and the clean rebuild at its commit
+- ``ci.rst``: ci8 and ci9
+- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run ms3, on the release 1.1
+  layouts
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
 p1, and ``aec_top_final.png`` and ``aec_port_final.png`` from the final DEF files of runs r2 and r1, by
