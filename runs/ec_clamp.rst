@@ -1,5 +1,5 @@
 Release 1.1 ECO: symmetric cancellation-code clamp
-=================================================
+==================================================
 
 Release 1.1 changes the cancellation-code clamp from -128 .. 127 to -127 .. 127 (Specification, Release 1.1). It was
 made as an ECO on the signed-off release 1.0 databases, which make rebuilds unchanged from the committed sources.
@@ -74,15 +74,15 @@ Sign-off (runs se1 and se2)
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS aec_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-=========================  ===================  ===================
-frozen figure              aec_port_eco         aec_top_eco
-=========================  ===================  ===================
-cells added                12 (goal 24 at most) 0
-cells removed              0                    0
-cells resized              0                    0
-cells moved                0                    not compared
-nets rerouted              44                   not compared
-=========================  ===================  ===================
+=========================  ======================  ===================
+frozen figure              aec_port_eco            aec_top_eco
+=========================  ======================  ===================
+cells added                12 (goal 24 at most)    0
+cells removed              0                       0
+cells resized              0                       0
+cells moved                0                       not compared
+nets rerouted              44                      not compared
+=========================  ======================  ===================
 
 The partition's frozen table kept its ports, pins, pin order, outline, placement and clock tree with no change. The
 top's layout file is the release 1.0 file itself, so its table compares the logical kinds with the release 1.0 netlist
