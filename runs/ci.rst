@@ -63,3 +63,6 @@ ci7 on a quiet machine, so this run does not show whether CI keeps to the 20 min
 
 CI passed from a clean clone of commit 1bcf243, which records the release 1.1 figures, in 1,256 s (run ci9), with the
 same six lines, while the clean rebuild ms3 ran its sign-offs on the same machine.
+
+On a quiet machine CI passed from a clean clone of commit 01dc51f, which names release 1.1, in 954 s (run ci10), with
+the same six lines, so it keeps to the 20 minutes that it aims at.

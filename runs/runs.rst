@@ -48,6 +48,7 @@ se1       21c3c7e     aec_port     ECO sign-off: SIGNOFF PASS       +9.1       0
 se2       1bcf243     aec_top      ECO sign-off: SIGNOFF PASS       0          0           +8.2    -             0      75,437 um2
 ci8       21c3c7e     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci9       1bcf243     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci10      01dc51f     both         the whole CI from a clean clone  -          -           -       -             -      -
 rl3       1bcf243     aec_port     ECO release run: SIGNOFF PASS    +9.1       0           +9.8    -             0      6,244 um2
 rl4       1bcf243     aec_top      ECO release run: SIGNOFF PASS    0          0           +8.2    -             0      75,437 um2
 ms3       1bcf243     both         make signoff, 1.0 and its ECO    0          0           +8.2    -             0      75,437 um2
@@ -72,7 +73,7 @@ Records:
 - ``release.rst``: rl1 and rl2, and the clean rebuild at the release commit
 - ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1
 - ``release.rst``: rl3, rl4 and ms3, the release runs of 1.1 and the clean rebuild at its commit
-- ``ci.rst``: ci8 and ci9
+- ``ci.rst``: ci8, ci9 and ci10
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run ms3, on the release 1.1
   layouts
 
