@@ -145,14 +145,14 @@ of logic changed by repair (31.3 against 29.1 um2).
 Failed and repeated runs
 ------------------------
 
-- The first ECO netlist named the new cells as their nets (``eco_clamp_lane0_bit0``), which Verilog forbids, and the
-  sign-off's netlist reader stopped. The cells now end in ``_nor_low``, ``_nor_high`` and ``_merge``.
-- The first partition sign-off gave frozen an ``.odb`` start, which the sign-off's OpenROAD could not read (``incompatible
-  database schema revision 0.139 > 0.129``), so the goals that rest on its figures failed too. The start is now the
-  release 1.0 DEF. Every other check passed in that run.
-- The top's frozen table first named the release 1.0 DEF, then a copy of it, and both times the check stopped with
-  ``frozen.start is the final layout itself``, since it compares content. It now compares the logical kinds with the
-  release 1.0 netlist.
+- sf1: the first ECO netlist named the new cells as their nets (``eco_clamp_lane0_bit0``), which Verilog forbids, and
+  the sign-off's netlist reader stopped. The cells now end in ``_nor_low``, ``_nor_high`` and ``_merge``.
+- sf2: the partition's sign-off gave frozen an ``.odb`` start, which the sign-off's OpenROAD could not read
+  (``incompatible database schema revision 0.139 > 0.129``), so the goals that rest on its figures failed too, and
+  record found no row yet. The start is now the release 1.0 DEF. The other 26 checks passed in that run.
+- sf3 and sf4: the top's frozen table first named the release 1.0 DEF, then a copy of it, and both times the check
+  stopped with ``frozen.start is the final layout itself``, since it compares content. It now compares the logical
+  kinds with the release 1.0 netlist.
 - ``--release`` cannot be combined with ``--record``, so each configuration had a recording run before its release run.
 
 Not checked: the ECO script refuses no bad input of its own. It stops on a missing register, an unconnected input, a

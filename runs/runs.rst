@@ -43,8 +43,12 @@ rl2       dc5ee3c     aec_top      release sign-off: SIGNOFF PASS   0          0
 ms2       73d5b9a     both         make signoff from a clean clone  0          0           +8.2    -             0      75,437 um2
 ci6       824be1c     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci7       408a339     both         the whole CI from a clean clone  -          -           -       -             -      -
+sf1       e488450*    aec_port     ECO sign-off, stopped: netlist   -          -           -       -             -      -
+sf2       e488450*    aec_port     ECO sign-off: FAIL, frozen       +9.1       0           +9.8    -             0      6,244 um2
 e1        21c3c7e     aec_port     release 1.1 ECO, final, GDS      0 (+5.3)   0           +10.0   -             0      6,244 um2
 se1       21c3c7e     aec_port     ECO sign-off: SIGNOFF PASS       +9.1       0           +9.8    -             0      6,244 um2
+sf3       3bb344e*    aec_top      ECO sign-off, stopped: frozen    -          -           -       -             -      -
+sf4       3bb344e*    aec_top      ECO sign-off, stopped: frozen    -          -           -       -             -      -
 se2       1bcf243     aec_top      ECO sign-off: SIGNOFF PASS       0          0           +8.2    -             0      75,437 um2
 ci8       21c3c7e     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci9       1bcf243     both         the whole CI from a clean clone  -          -           -       -             -      -
@@ -56,7 +60,7 @@ ms3       1bcf243     both         make signoff, 1.0 and its ECO    0          0
 
 For p1 and e1 the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1 are the
 router's timer's, those of the sign-off runs the sign-off's. The area of a placement is the partition's placed
-utilization or the top's die in um.
+utilization or the top's die in um. A commit marked * had the files of the next commit beside it, uncommitted.
 
 Records:
 
@@ -69,15 +73,14 @@ Records:
 - ``signoff_top.rst``: so2 and r3
 - ``function.rst``: b1 and m1 to m5
 - ``power_grid.rst``: g1 to g7, the grids of the top fed over its M7 pins
-- ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci7
-- ``release.rst``: rl1 and rl2, and the clean rebuild at the release commit
-- ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1
-- ``release.rst``: rl3, rl4 and ms3, the release runs of 1.1 and the clean rebuild at its commit
-- ``ci.rst``: ci8, ci9 and ci10
+- ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci10
+- ``release.rst``: rl1, rl2 and ms2 for release 1.0, rl3, rl4 and ms3 for release 1.1
+- ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1, and the failed attempts sf1 to sf4
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run ms3, on the release 1.1
   layouts
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
 p1, and ``aec_top_final.png`` and ``aec_port_final.png`` from the final DEF files of runs r2 and r1, by
-``scripts/layout_image.tcl`` in OpenROAD. For rp the WNS and hold columns are the flat timing's port paths; its
+``scripts/layout_image.tcl`` in OpenROAD. Release 1.1 adds 12 cells to the partition, which the pictures cannot show
+at their scale, so they stand for both releases. For rp the WNS and hold columns are the flat timing's port paths; its
 register paths meet.
