@@ -78,3 +78,40 @@ reports-clamp:
 	$(MAKE) -k reports report-cases $(ECO_REPORT_VARS)
 
 .PHONY: reports-clamp
+
+# the ECO script's own stops, each provoked by a bad input
+# The release 1.0 layout is read, never rebuilt, so it is no prerequisite here.
+ECO_CASE_DIR := build/eco_cases
+ECO_CASE_INPUTS := $(PORT_DIR)/final.odb $(PORT_DIR)/final.spef
+
+# release 1.0 with one fault, written to the case folder as start.odb
+# $(call eco_case_start,case,script)
+define eco_case_start
+rm -rf $(ECO_CASE_DIR)/$(1)
+mkdir -p $(ECO_CASE_DIR)/$(1)
+START_DB=$(PORT_DIR)/final.odb $(call layout,$(PORT),$(ECO_CASE_DIR)/$(1),$(2),,case)
+endef
+
+# the ECO on a start database and constraints, which must fail with the given message
+# $(call eco_case_stop,case,start database,sdc,message)
+define eco_case_stop
+! START_DB=$(2) START_SPEF=$(PORT_DIR)/final.spef $(REPAIR_CORNERS) \
+  $(call layout,$(PORT),$(ECO_CASE_DIR)/$(1),eco/$(ECO)/$(PORT).tcl,$(3),eco)
+grep -E '$(4)' $(ECO_CASE_DIR)/$(1)/eco.log
+endef
+
+eco-clamp-cases:
+	@for file in $(ECO_CASE_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+	$(call eco_case_start,register_renamed,tests/cases/eco_clamp_register_renamed.tcl)
+	$(call eco_case_stop,register_renamed,$(ECO_CASE_DIR)/register_renamed/start.odb,$(PORT_SDC),expected 32 ec_scaled registers$(comma) found 31)
+	$(call eco_case_start,data_open,tests/cases/eco_clamp_data_open.tcl)
+	$(call eco_case_stop,data_open,$(ECO_CASE_DIR)/data_open/start.odb,tests/cases/eco_clamp_data_open.sdc,ec_scaled.\[3.\].* has no connected D pin)
+	$(call eco_case_start,fill_short,tests/cases/eco_clamp_fill_short.tcl)
+	$(call eco_case_stop,fill_short,$(ECO_CASE_DIR)/fill_short/start.odb,$(PORT_SDC),no free sites for eco_clamp_lane0_merge)
+	$(call eco_case_start,net_special,tests/cases/eco_clamp_net_special.tcl)
+	$(call eco_case_stop,net_special,$(ECO_CASE_DIR)/net_special/start.odb,$(PORT_SDC),net _05034_ has no wire after routing)
+	rm -rf $(ECO_CASE_DIR)/timing_tight
+	mkdir -p $(ECO_CASE_DIR)/timing_tight
+	$(call eco_case_stop,timing_tight,$(PORT_DIR)/final.odb,tests/cases/eco_clamp_tight.sdc,the ECO misses timing .max slack -)
+
+.PHONY: eco-clamp-cases
