@@ -29,6 +29,14 @@ VIEW_TOLERANCE := 5
 # uncertainty.
 TOP_VIEW_TOLERANCE := 5
 
+# The chip-side constraints on the top's views are held to flat timing by the worst setup and hold slack at each
+# residual and AXI4-Lite port, to 5 ps. Both sides count the budgets from the same register arrivals, and the flat
+# slack is taken without the reconvergence credit between a register of the top and the reference register, which a
+# register of the chip can't have. They then differ only by the views' arcs, which the check above holds to 5 ps, and
+# were seen up to 2.0 ps apart.
+CHIP_SDC := constraints/$(TOP).chip.sdc
+CHIP_TOLERANCE := 5
+
 # The layouts are taken as signed off and are read, never rebuilt, so they are no prerequisites here.
 HANDOFF_INPUTS = $(addprefix $(TOP_DIR)/,final.odb final.v final.spef) $(HANDOFF_TOP_GDS) \
   $(addprefix $(HANDOFF_PORT_DIR)/,final.odb final.gds final.v final.spef $(PORT).lef) \
@@ -38,7 +46,7 @@ TOP_VIEW_INPUTS = $(addprefix $(TOP_DIR)/,final.odb final.spef) $(HANDOFF_PORT_D
 TOP_VIEWS = $(TOP_VIEW_DIR)/$(TOP).lef $(foreach view,slow typical fast,$(TOP_VIEW_DIR)/$(TOP)_$(view).lib)
 
 # Every session below reads the partition from HANDOFF_PORT_DIR, which the session macro passes on as PORT_DIR.
-handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-cases: PORT_DIR := $(HANDOFF_PORT_DIR)
+handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases: PORT_DIR := $(HANDOFF_PORT_DIR)
 
 # corner and view name, as CORNER:VIEW words for the shell loops below
 view_name = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fast,$(1))))
@@ -52,6 +60,7 @@ handoff:
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(TOP_VIEWS) $(HANDOFF_DIR)/
+	cp $(CHIP_SDC) $(HANDOFF_DIR)/$(TOP).chip.sdc
 	cp $(HANDOFF_PORT_DIR)/final.gds $(HANDOFF_DIR)/$(PORT).gds
 	cp $(HANDOFF_PORT_DIR)/final.v $(HANDOFF_DIR)/$(PORT).v
 	cp $(HANDOFF_PORT_DIR)/$(PORT).lef $(foreach view,slow typical fast,$(HANDOFF_PORT_DIR)/$(PORT)_$(view).lib) \
@@ -59,6 +68,7 @@ handoff:
 	$(MAKE) handoff-parasitics
 	$(MAKE) handoff-constraints
 	$(MAKE) handoff-views
+	$(MAKE) handoff-chip
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_WORK) $(RELEASE) $(HANDOFF_RUN) $(HANDOFF_COMMIT)
 
 # the top's abstract and timing views from its routed layout, one corner a session, each partition as its own view of
@@ -118,8 +128,26 @@ handoff-views:
 	  $(foreach corner,$(VIEW_CORNERS),$(corner) $(HANDOFF_DIR)/$(TOP)_$(call view_name,$(corner)).lib \
 	  $(HANDOFF_WORK)/view_timing.$(TOP).$(corner).txt)
 
+# the chip-side constraints on the top's views against flat timing, one corner a session and side
+# The view session takes the arrival of the chip's registers from the flat session of its corner.
+handoff-chip:
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in $(VIEW_CORNERS); do \
+	  SIDE=flat CORNER=$$corner \
+	    $(call run_session,scripts/chip_timing.tcl,$(HANDOFF_WORK),chip_timing.flat.$$corner) \
+	    || { tail -5 $(HANDOFF_WORK)/chip_timing.flat.$$corner.log; exit 1; }; \
+	  SIDE=view CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) CHIP_SDC=$(HANDOFF_DIR)/$(TOP).chip.sdc \
+	    FLAT_RECORD=$(HANDOFF_WORK)/chip_timing.flat.$$corner.txt \
+	    $(call run_session,scripts/chip_timing.tcl,$(HANDOFF_WORK),chip_timing.view.$$corner) \
+	    || { tail -5 $(HANDOFF_WORK)/chip_timing.view.$$corner.log; exit 1; }; \
+	done
+	tclsh scripts/chip_check.tcl $(CHIP_TOLERANCE) $(HANDOFF_DIR)/$(TOP).chip_check.rst $(TOP_SDC) \
+	  $(HANDOFF_DIR)/$(TOP).chip.sdc $(foreach corner,$(VIEW_CORNERS),$(corner) \
+	  $(HANDOFF_WORK)/chip_timing.flat.$(corner).txt $(HANDOFF_WORK)/chip_timing.view.$(corner).txt)
+
 # the checks must refuse a bad input: a view of either level with one arc 50 ps late, a view of the top without a pin
-# that has no arc, and standalone constraints without their reference pins
+# that has no arc, standalone constraints without their reference pins, and chip-side constraints without their
+# multicycle pairs
 handoff-cases:
 	@for file in $(HANDOFF_INPUTS) $(TOP_VIEWS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 	rm -rf $(HANDOFF_CASES)
@@ -168,5 +196,15 @@ handoff-cases:
 	! tclsh scripts/handoff_sdc_compare.tcl $(HANDOFF_CASES) $(HANDOFF_CASES)/constraints_check_dropped.rst $(PORT) func SS \
 	  > $(HANDOFF_CASES)/constraints_check_dropped.log
 	grep -E '^fail: $(PORT) func SS (setup|hold) (inputs|outputs)' $(HANDOFF_CASES)/constraints_check_dropped.log
+	tclsh tests/cases/chip_sdc_no_multicycle.tcl $(CHIP_SDC) $(HANDOFF_CASES)/$(TOP).chip_no_multicycle.sdc
+	SIDE=flat CORNER=SS $(call run_session,scripts/chip_timing.tcl,$(HANDOFF_CASES),chip_timing.flat.SS)
+	SIDE=view CORNER=SS VIEW_DIR=$(TOP_VIEW_DIR) CHIP_SDC=$(HANDOFF_CASES)/$(TOP).chip_no_multicycle.sdc \
+	  FLAT_RECORD=$(HANDOFF_CASES)/chip_timing.flat.SS.txt \
+	  $(call run_session,scripts/chip_timing.tcl,$(HANDOFF_CASES),chip_timing.view.SS)
+	! tclsh scripts/chip_check.tcl $(CHIP_TOLERANCE) $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.rst $(TOP_SDC) \
+	  $(HANDOFF_CASES)/$(TOP).chip_no_multicycle.sdc SS $(HANDOFF_CASES)/chip_timing.flat.SS.txt \
+	  $(HANDOFF_CASES)/chip_timing.view.SS.txt > $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.log
+	grep -m 2 -E '^fail: SS res_p\S+ setup' $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.log
+	grep -m 2 -E '^fail: SS s_axi_\S+ setup' $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.log
 
-.PHONY: handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-cases
+.PHONY: handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases

@@ -10,6 +10,8 @@ set contents {
   aec_port.gds "layout of the partition"
   aec_port.v "routed netlist of the partition"
   constraints_check.rst "standalone constraints against the project's"
+  aec_top.chip.sdc "chip-side constraints for the timing views of the top"
+  aec_top.chip_check.rst "chip-side constraints on the top's views against flat timing"
 }
 set levels {aec_port "the partition" aec_top "the top"}
 dict for {level name} $levels {
@@ -179,6 +181,11 @@ lappend lines {*}[paragraph "The top's abstract and timing views were written in
   ``clk_core``, also at the ports that the top captures or launches on its ``clk_half``. ``aec_top.view_check.rst``\
   compares the arcs at the top's pins with the flat timing of both routed levels, in which a path into a partition\
   ends at the partition's register."]
+lappend lines {*}[paragraph "``aec_top.chip.sdc`` holds the constraints that the chip applies with the top's views. It\
+  gives the residual and AXI4-Lite ports their two-cycle relation to ``clk_core`` as multicycle pairs, and counts the\
+  port budgets from two virtual clocks for the chip's registers, whose early and late arrival the reader sets for the\
+  corner timed. ``aec_top.chip_check.rst`` compares the slack that these constraints give at those ports with the flat\
+  timing of both routed levels under the project's constraints."]
 
 set rows {}
 foreach name $names {
