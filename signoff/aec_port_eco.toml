@@ -1,6 +1,13 @@
 include = "signoff/aec_port.limits.toml"
 design = "designs/aec_port_eco.json"
 
+# the workload's power at the sign-off's typical corner, or at another with -D power_corner=SS
+[vars]
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
+
 # the patched rtl's synthesis, which equiv proves the changed layout against
 [files]
 synth = "build/aec_port_eco/synth.v"

@@ -6,6 +6,11 @@ design = "designs/aec_top_eco.json"
 port_views = "build/aec_port_eco"
 port_typical = "typical"
 port_fast = "fast"
+# the workload's power at the sign-off's typical corner, or at another with -D power_corner=SS
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
 
 # the top's own layout is release 1.0's; its GDS takes the changed partition
 [files]
