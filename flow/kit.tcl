@@ -2,14 +2,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
-# liberty of one corner (SS, TT or FF), lvt ahead of slvt so that flops and clock buffers stay lvt
+# flavours in use, lvt ahead of slvt so that flops and clock buffers stay lvt
+# The flow builds with these two. Layouts after the leakage swap of release 1.2 hold rvt cells as well, and whatever
+# reads them sets FLAVOURS to all three.
+set flavours {LVT SLVT}
+if {[info exists ::env(FLAVOURS)]} {
+  set flavours $::env(FLAVOURS)
+}
+set cell_lefs [lmap vt $flavours {
+  string cat $platform/lef/asap7sc7p5t_28_[dict get {LVT L SLVT SL RVT R} $vt]_1x_220121a.lef
+}]
+
+# liberty of one corner (SS, TT or FF)
 proc corner_libs {corner} {
   set libs {}
-  foreach vt {LVT SLVT} {
+  foreach vt $::flavours {
     lappend libs \
       $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
       $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \

@@ -33,7 +33,7 @@ foreach file $project_models {
   }
 }
 
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,AO,OA,SIMPLE}_${vt}_SS_nldm_*.lib*] {
     if {[string match *FAKE* $lib]} continue
     read_liberty -ignore_miss_func $lib
