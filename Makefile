@@ -114,9 +114,12 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 
 # the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
 # the partition's flow through global placement with its equivalence and floorplan checks, the early constraint
-# checks of both levels, and the function checks of the release 1.1 configurations on the patched sources
+# checks of both levels, the function checks of the release 1.1 configurations on the patched sources, and the lock and
+# design checks of the release 1.2 configurations
 CI_CHECKS := lock,design,bench,mutants,coverage
 ECO_CI_CHECKS := lock,design,bench
+# The release 1.2 configurations name the release 1.1 designs, whose bench runs above.
+VT_CI_CHECKS := lock,design
 
 ci: tools-present
 	signoff run signoff/$(PORT).toml --only $(CI_CHECKS) --out build/ci/$(PORT)_function
@@ -134,6 +137,9 @@ ci: tools-present
 	signoff run signoff/$(PORT)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(PORT)_eco_function
 	signoff run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(TOP)_eco_function
 	@echo "ci: release 1.1 sign-off checks $(ECO_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
+	signoff run signoff/$(PORT)_vt.toml --only $(VT_CI_CHECKS) --out build/ci/$(PORT)_vt_function
+	signoff run signoff/$(TOP)_vt.toml --only $(VT_CI_CHECKS) --out build/ci/$(TOP)_vt_function
+	@echo "ci: release 1.2 sign-off checks $(VT_CI_CHECKS) of $(PORT) and $(TOP) passed"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -203,11 +209,13 @@ signoff-port: $(PORT_DIR)/final.gds $(PORT_DIR)/$(PORT).lef
 include flow/aec_top/backend.mk
 include scripts/reports.mk
 include eco/ec_clamp/eco.mk
+include eco/vt_swap/eco.mk
 
-# the hand-off carries release 1.1, whose partition is the ECO of release 1.0 and whose top keeps its 1.0 layout
-RELEASE := 1.1
-HANDOFF_PORT_DIR := $(PORT_ECO_DIR)
-HANDOFF_TOP_GDS := $(TOP_ECO_DIR)/final.gds
+# the hand-off carries release 1.2, the flavour swap on both levels of release 1.1
+RELEASE := 1.2
+HANDOFF_PORT_DIR := $(PORT_VT_DIR)
+HANDOFF_TOP_DIR := $(TOP_VT_DIR)
+HANDOFF_FLAVOURS := $(ALL_FLAVOURS)
 include scripts/handoff.mk
 
 # layout pictures of the final layouts for runs/, drawn by OpenROAD without a display
@@ -222,20 +230,26 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 	$(call picture,$(TOP_DIR)/final.def,$(PICTURE_DIR)/$(TOP)_cells.png,0.25,$(PORT_DIR)/$(PORT).lef,1)
 	rm -f $(PICTURE_DIR)/*.png.log
 
-# every level from the sources to GDS, release 1.0 and the ECO of release 1.1, the sign-off command on all four
-# configurations, the project's own reports on the current release's layouts, and its hand-off
+# every level from the sources to GDS, release 1.0, the clamp ECO of release 1.1 and the flavour swap of release 1.2,
+# the sign-off command on all six configurations, two side by side, the project's own reports on the current release's
+# layouts, and its hand-off
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 signoff:
 	$(MAKE) gds-port abstract-port
 	$(MAKE) gds-top
 	$(MAKE) eco-clamp-port eco-clamp-views
 	$(MAKE) eco-clamp-top
+	$(MAKE) eco-vt-port eco-vt-views
+	$(MAKE) eco-vt-top
 	status=0; \
-	signoff run signoff/$(PORT).toml --out build/signoff_port_full || status=1; \
-	signoff run signoff/$(TOP).toml --out build/signoff_top_full || status=1; \
-	signoff run signoff/$(PORT)_eco.toml --out build/signoff_port_eco || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff_top_eco || status=1; \
-	$(MAKE) -k reports report-cases $(ECO_REPORT_VARS) || status=1; \
+	for pair in full:$(PORT):$(TOP) eco:$(PORT)_eco:$(TOP)_eco vt:$(PORT)_vt:$(TOP)_vt; do \
+	  out=$${pair%%:*}; levels=$${pair#*:}; port=$${levels%:*}; top=$${levels#*:}; \
+	  signoff run signoff/$$port.toml --out build/signoff_port_$$out > build/signoff_port_$$out.log 2>&1 & \
+	  signoff run signoff/$$top.toml --out build/signoff_top_$$out > build/signoff_top_$$out.log 2>&1; \
+	  top_status=$$?; wait $$! || status=1; test $$top_status -eq 0 || status=1; \
+	  tail -1 build/signoff_port_$$out.log build/signoff_top_$$out.log; \
+	done; \
+	$(MAKE) -k reports report-cases $(VT_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-cases || status=1; \
 	exit $$status

@@ -10,9 +10,11 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # A release may carry a partition that was changed by an ECO after the top was routed, so the partition and the top's
-# merged GDS have folders of their own. The top's own layout is always that of TOP_DIR.
+# merged GDS have folders of their own, and a release whose top's own cells were changed names that layout's folder.
 HANDOFF_PORT_DIR ?= $(PORT_DIR)
-HANDOFF_TOP_GDS ?= $(TOP_DIR)/final.gds
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_DIR)/final.gds
+HANDOFF_FLAVOURS ?= LVT SLVT
 TOP_VIEW_DIR ?= build/aec_top_views
 
 # The views are compared with flat timing to 5 ps. Their arcs were seen within 1 ps of it, while a view written from
@@ -45,8 +47,12 @@ TOP_VIEW_INPUTS = $(addprefix $(TOP_DIR)/,final.odb final.spef) $(HANDOFF_PORT_D
   $(foreach view,slow typical fast,$(HANDOFF_PORT_DIR)/$(PORT)_$(view).lib)
 TOP_VIEWS = $(TOP_VIEW_DIR)/$(TOP).lef $(foreach view,slow typical fast,$(TOP_VIEW_DIR)/$(TOP)_$(view).lib)
 
-# Every session below reads the partition from HANDOFF_PORT_DIR, which the session macro passes on as PORT_DIR.
+# Every session below reads the partition from HANDOFF_PORT_DIR and the top from HANDOFF_TOP_DIR, which the session
+# macro passes on as PORT_DIR and TOP_DIR, with the flavours that those layouts hold.
 handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases: PORT_DIR := $(HANDOFF_PORT_DIR)
+handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases: TOP_DIR := $(HANDOFF_TOP_DIR)
+handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases: \
+  export FLAVOURS := $(HANDOFF_FLAVOURS)
 
 # corner and view name, as CORNER:VIEW words for the shell loops below
 view_name = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fast,$(1))))

@@ -1,0 +1,80 @@
+# release 1.2, leakage recovery by a flavour swap on the release 1.1 layouts, placement and wires unchanged
+PORT_VT_DIR := build/$(PORT)_vt
+TOP_VT_DIR := build/$(TOP)_vt
+VT_SWAP := eco/vt_swap/swap.tcl
+
+# every session that reads a swapped layout knows all three flavours
+ALL_FLAVOURS := LVT SLVT RVT
+VT_GDS_LEFS := $(GDS_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+VT_GDS_CELLS := $(GDS_CELLS) $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# the partition, from release 1.1
+eco-vt-port: $(PORT_VT_DIR)/final.gds
+
+$(PORT_VT_DIR)/final.def $(PORT_VT_DIR)/final.v $(PORT_VT_DIR)/final.spef: $(PORT_VT_DIR)/final.odb
+
+$(PORT_VT_DIR)/final.odb: $(PORT_ECO_DIR)/final.odb $(PORT_ECO_DIR)/final.spef eco/vt_swap/$(PORT).tcl $(VT_SWAP) \
+  $(PORT_SDC) $(FLOW_COMMON) flow/$(PORT)/setup.tcl
+	mkdir -p $(PORT_VT_DIR)
+	FLAVOURS="$(ALL_FLAVOURS)" START_DB=$(PORT_ECO_DIR)/final.odb START_SPEF=$(PORT_ECO_DIR)/final.spef $(REPAIR_CORNERS) \
+	  $(call layout,$(PORT),$(PORT_VT_DIR),eco/vt_swap/$(PORT).tcl,$(PORT_SDC),eco)
+	grep -E '^(round|swapped|flavours|eco:)' $(PORT_VT_DIR)/eco.log
+
+$(PORT_VT_DIR)/final.gds: $(PORT_VT_DIR)/final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(PORT_VT_DIR)/final.def -rd lefs="$(VT_GDS_LEFS)" \
+	  -rd cells="$(VT_GDS_CELLS)" -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd out=$@ > $(PORT_VT_DIR)/gds.log 2>&1 \
+	  || { cat $(PORT_VT_DIR)/gds.log; exit 1; }
+	tail -1 $(PORT_VT_DIR)/gds.log
+
+# abstract and timing views, one corner a session
+eco-vt-views: $(PORT_VT_DIR)/$(PORT).lef
+
+$(PORT_VT_DIR)/$(PORT).lef: $(PORT_VT_DIR)/final.odb flow/$(PORT)/abstract.tcl
+	CORNER=SS FLAVOURS="$(ALL_FLAVOURS)" \
+	  $(call layout,$(PORT),$(PORT_VT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_slow)
+	CORNER=TT FLAVOURS="$(ALL_FLAVOURS)" \
+	  $(call layout,$(PORT),$(PORT_VT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_typical)
+	CORNER=FF FLAVOURS="$(ALL_FLAVOURS)" \
+	  $(call layout,$(PORT),$(PORT_VT_DIR),flow/$(PORT)/abstract.tcl,$(PORT_SDC),abstract_fast)
+
+# the top's own cells, from its release 1.0 layout, against the swapped partition's views
+eco-vt-top: $(TOP_VT_DIR)/final.gds
+
+$(TOP_VT_DIR)/final.def $(TOP_VT_DIR)/final.v $(TOP_VT_DIR)/final.spef: $(TOP_VT_DIR)/final.odb
+
+$(TOP_VT_DIR)/final.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(PORT_VT_DIR)/$(PORT).lef eco/vt_swap/$(TOP).tcl \
+  $(VT_SWAP) $(TOP_SDC) $(TOP_FLOW)
+	mkdir -p $(TOP_VT_DIR)
+	FLAVOURS="$(ALL_FLAVOURS)" START_DB=$(TOP_DIR)/final.odb START_SPEF=$(TOP_DIR)/final.spef PORT_DIR=$(PORT_VT_DIR) \
+	  CORNERS="slow fast" $(call layout,$(TOP),$(TOP_VT_DIR),eco/vt_swap/$(TOP).tcl,$(TOP_SDC),eco)
+	grep -E '^(round|swapped|flavours|eco:)' $(TOP_VT_DIR)/eco.log
+
+VT_TOP_GDS_LEFS := $(filter-out $(PORT_DIR)/$(PORT).lef,$(TOP_GDS_LEFS)) \
+  $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PORT_VT_DIR)/$(PORT).lef
+VT_TOP_GDS_CELLS := $(filter-out $(PORT_DIR)/final.gds,$(TOP_GDS_CELLS)) \
+  $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PORT_VT_DIR)/final.gds
+
+$(TOP_VT_DIR)/final.gds: $(TOP_VT_DIR)/final.odb $(PORT_VT_DIR)/final.gds $(PORT_VT_DIR)/$(PORT).lef scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(TOP_VT_DIR)/final.def -rd lefs="$(VT_TOP_GDS_LEFS)" \
+	  -rd cells="$(VT_TOP_GDS_CELLS)" -rd empty="fakeregfile_64x64 fakeram7_64x21" \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd out=$@ > $(TOP_VT_DIR)/gds.log 2>&1 \
+	  || { cat $(TOP_VT_DIR)/gds.log; exit 1; }
+	tail -1 $(TOP_VT_DIR)/gds.log
+
+# sign-off of both levels after the swap
+signoff-vt-port: $(PORT_VT_DIR)/final.gds $(PORT_VT_DIR)/$(PORT).lef $(PORT_ECO_DIR)/synth.v
+	signoff run signoff/$(PORT)_vt.toml --out build/signoff_port_vt
+
+signoff-vt-top: $(TOP_VT_DIR)/final.gds
+	signoff run signoff/$(TOP)_vt.toml --out build/signoff_top_vt
+
+.PHONY: eco-vt-port eco-vt-views eco-vt-top signoff-vt-port signoff-vt-top
+
+# the project's own reports on the swapped layouts, whose tables in runs/ then hold release 1.2
+VT_REPORT_VARS := PORT_DIR=$(PORT_VT_DIR) TOP_DIR=$(TOP_VT_DIR) FLOORPLAN_DIR=$(PORT_DIR) REPORT_DIR=build/reports_vt \
+  IR_PORT_DIR=build/signoff_port_vt/ir IR_TOP_DIR=build/signoff_top_vt/ir FLAVOURS="$(ALL_FLAVOURS)"
+
+reports-vt:
+	$(MAKE) -k reports report-cases $(VT_REPORT_VARS)
+
+.PHONY: reports-vt
