@@ -78,3 +78,48 @@ reports-vt:
 	$(MAKE) -k reports report-cases $(VT_REPORT_VARS)
 
 .PHONY: reports-vt
+
+# each stop of the swap on a bad input
+# The release 1.1 layout is read, never rebuilt, so it is no prerequisite here.
+VT_CASE_DIR := build/vt_cases
+VT_CASE_INPUTS := $(PORT_ECO_DIR)/final.odb $(PORT_ECO_DIR)/final.spef
+
+# $(call vt_case_folder,case)
+define vt_case_folder
+rm -rf $(VT_CASE_DIR)/$(1)
+mkdir -p $(VT_CASE_DIR)/$(1)
+endef
+
+# release 1.1 with one fault, written to the case folder as start.odb
+# $(call vt_case_start,case,script)
+define vt_case_start
+$(call vt_case_folder,$(1))
+FLAVOURS="$(ALL_FLAVOURS)" START_DB=$(PORT_ECO_DIR)/final.odb $(call layout,$(PORT),$(VT_CASE_DIR)/$(1),$(2),,case)
+endef
+
+# the swap on a start database and parasitics, which must fail with the given message
+# $(call vt_case_stop,case,flavours,start database,start parasitics,sdc,message)
+define vt_case_stop
+! FLAVOURS="$(2)" START_DB=$(3) START_SPEF=$(4) $(REPAIR_CORNERS) \
+  $(call layout,$(PORT),$(VT_CASE_DIR)/$(1),eco/vt_swap/$(PORT).tcl,$(5),eco)
+grep -E '$(6)' $(VT_CASE_DIR)/$(1)/eco.log
+endef
+
+# Two stops have no case, because no input reaches them. A round taken back whole returns to the netlist that the
+# round before it passed with, and a flavour twin keeps the footprint and origin of the cell it replaces.
+eco-vt-cases:
+	@for file in $(VT_CASE_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+	$(call vt_case_start,clock_cut,tests/cases/vt_swap_clock_cut.tcl)
+	$(call vt_case_stop,clock_cut,$(ALL_FLAVOURS),$(VT_CASE_DIR)/clock_cut/start.odb,$(PORT_ECO_DIR)/final.spef,$(PORT_SDC),clock network traced to [0-9] cells$(comma) too few to be the tree)
+	$(call vt_case_folder,no_rvt)
+	$(call vt_case_stop,no_rvt,LVT SLVT,$(PORT_ECO_DIR)/final.odb,$(PORT_ECO_DIR)/final.spef,$(PORT_SDC),_ASAP7_75t_L has no [A-Za-z0-9]+_ASAP7_75t_R in the views)
+	$(call vt_case_start,all_rvt,tests/cases/vt_swap_all_rvt.tcl)
+	$(call vt_case_stop,all_rvt,$(ALL_FLAVOURS),$(VT_CASE_DIR)/all_rvt/start.odb,$(PORT_ECO_DIR)/final.spef,$(PORT_SDC),no cell can take a slower flavour)
+	$(call vt_case_folder,slew_tight)
+	$(call vt_case_stop,slew_tight,$(ALL_FLAVOURS),$(PORT_ECO_DIR)/final.odb,$(PORT_ECO_DIR)/final.spef,tests/cases/vt_swap_slew_tight.sdc,slew$(comma) capacitance and fanout misses went from 0 0 0 to [1-9])
+	$(call vt_case_folder,spef_unit)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1 FF/' $(PORT_ECO_DIR)/final.spef > $(VT_CASE_DIR)/spef_unit/start.spef
+	grep -qx '\*C_UNIT 1 FF' $(VT_CASE_DIR)/spef_unit/start.spef
+	$(call vt_case_stop,spef_unit,$(ALL_FLAVOURS),$(PORT_ECO_DIR)/final.odb,$(VT_CASE_DIR)/spef_unit/start.spef,$(PORT_SDC),the swap lost timing .max slack)
+
+.PHONY: eco-vt-cases
