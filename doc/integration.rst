@@ -6,9 +6,11 @@ Alligator-EC is delivered as the hard block ``aec_top``, which contains four pla
 AXI4-Lite master, the reset controller and the scan controller. Ports, registers and their cycle behaviour are defined
 in Interface, and the limits in Specification.
 
-This is release 1.1. Its ports, pins, outline and constraints are those of release 1.0, its views are written again
-from the changed partition, and the cancellation codes ``ec_code_p*`` now range over -127 .. 127, where release 1.0
-also gave -128.
+This is release 1.2. Its function, ports, pins, outline, placement, wires and constraints are those of release 1.1,
+whose cancellation codes ``ec_code_p*`` range over -127 .. 127, where release 1.0 also gave -128. Release 1.2 changes
+the flavour of cells in both levels to lower leakage, so both levels now hold RVT cells of the kit besides LVT and
+SLVT ones, and the chip's GDS merge, LVS and timing must read the kit's RVT layouts and views as well. Every view is
+written again from the swapped layouts.
 
 The SRAM macros have timing views at the typical corner only. Their timing at SS and FF is that view with a 10% derate,
 and their power is the specification's assumption. Each figure here that rests on a history bank or a tap store (the
@@ -217,13 +219,14 @@ Liberty    ``aec_port``                 SS, TT and FF, written one corner a sess
 netlist    ``aec_top``, ``aec_port``    routed Verilog with the scan chains stitched
 SPEF       ``aec_top``, ``aec_port``    one file a corner (SS, TT, FF)
 SDC        ``aec_top``, ``aec_port``    standalone, one file a level, mode (func, shift) and corner
+SDC        ``aec_top``                  chip-side constraints for the top's Liberty views
 =========  ===========================  ================================================================
 
-A release may carry a partition that was changed by an ECO after the top was routed. The hand-off then takes the
-partition's files (layout, netlist, parasitics, abstract and Liberty views) from the folder given by
-``HANDOFF_PORT_DIR`` and the merged top GDS from ``HANDOFF_TOP_GDS``, while the top's own layout stays that of the
-routed top. The top's views are written again from that layout with the partition's views of the release, and every
-check below reads the partition of the release.
+A release may carry layouts that an ECO changed after the top was routed. The hand-off then takes the partition's
+files (layout, netlist, parasitics, abstract and Liberty views) from the folder given by ``HANDOFF_PORT_DIR``, the top's
+own layout from ``HANDOFF_TOP_DIR`` and the merged top GDS from ``HANDOFF_TOP_GDS``, and reads them with the flavours of
+``HANDOFF_FLAVOURS``. The top's views are written again from its layout with the partition's views of the release, and
+every check below reads the layouts of the release.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are alike and do not model a corner of the
 wiring. The standalone constraints carry no procedure of the sign-off or environment variable. Each port delay refers to
@@ -238,6 +241,18 @@ in the SS session. Every arc of the top's views refers to ``clk_core``, since ``
 The residual and AXI4-Lite ports, which the top captures or launches on ``clk_half``, therefore need their two-cycle
 relation in the chip's constraints as a multicycle pair, as the top's own constraints give it to ``res`` at the
 partitions.
+
+With the top's views the chip applies ``aec_top.chip.sdc`` from the hand-off, with its port names mapped to the pins of
+its ``aec_top`` instance. It keeps the budgets of Port budgets and gives the residual and AXI4-Lite ports their
+two-cycle relation to ``clk_core`` as multicycle pairs, which hold only while the chip's ``clk_half`` is started by
+the same ``div_start`` pulse as the block's. The budgets count from two virtual clocks for the chip's registers, whose
+early and late arrival (``core_early``, ``core_late``, ``half_early``, ``half_late``, in ps) the chip sets for each
+corner from the report Flat timing of the layout that it receives. The report Chip-side constraints times the SS and
+FF views in a chip wrapper with this file and compares the worst setup and hold slack at every residual and AXI4-Lite
+port with flat timing of both routed levels under the project's constraints, within 5 ps. The flat slack is taken
+without the common clock path credit between a register of the top and the reference register, which a register of
+the chip can't have, so the chip sees AXI4-Lite output hold about 75 ps (SS) and 39 ps (FF) lower than the project's
+flat figures. ``make handoff-cases`` shows that the check fails every port of a copy without the multicycle pairs.
 
 The report Partition views compares the arcs of the partition's SS and FF views with the flat timing of the routed
 partition. The report Top views compares the arcs of the top's SS and FF views with the flat timing of both routed

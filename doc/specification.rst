@@ -656,3 +656,49 @@ moved or removed and at most 24 cells added, twice the count that the gate chang
 release 1.0 file itself, so its physical kinds stay by construction. The sign-off refuses to compare a layout with
 itself, so the top's table compares the ports, netlist, clock tree and logic with the release 1.0 netlist, and its
 goals allow no cell added, removed or resized.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers leakage on the release 1.1 layouts of both levels. Its function, ports, pins, outline, placement and
+wires are those of release 1.1, and only the threshold-voltage flavour of cells changes. The kit's LVT, SLVT and RVT
+cells share footprints and pins, so a swap needs new views and GDS and no new placement or routing. At TT an RVT
+inverter leaks about a tenth of an LVT one and an SLVT one about ten times as much.
+
+Swap rule
+~~~~~~~~~
+
+The swap script (``eco/vt_swap``) reads the routed release 1.1 partition, or the top's release 1.0 layout, which release
+1.1 keeps, with its extracted parasitics, at SS and FF together. It moves cells up one flavour in rounds of falling
+slack, with a timing update after each round: SLVT logic to LVT first, then LVT registers to RVT, then LVT logic to RVT,
+so that slack goes first where a swap saves most. A round swaps every cell whose worst path keeps the round's threshold
+of setup slack (300 ps down to 15 ps for logic, 25 ps for registers). Each endpoint must then keep 15 ps, or the slack
+that it had at the start where that was less. A path under its floor takes back the round's swaps on it, the slowest
+cells first, and then those on its nets, its registers' clock leaves and its fan-in. A register round that still fails
+is taken back whole. A second pass over the logic rounds gives the cells taken back another chance.
+
+The guard band of 15 ps covers the timer that the script uses. Release 1.1 signed off 9.1 ps of setup, and the router's
+timer read the same endpoint 3.7 ps lower and the worst hold 0.1 ps higher than the sign-off did. At the top it read
+the worst hold 2.5 ps lower. An endpoint under the guard band may lose up to 0.5 ps while it stays 0.5 ps clear of the
+level's start worst, because a slower register has less clock pin load and so moves its leaf's clock by tenths of a
+picosecond.
+
+These cells keep their flavour:
+
+- the clock network, traced back from every clock pin through buffers, gates, muxes and dividers, since the insertion
+  limits rest on it;
+- in the partition, the cells on paths from its data inputs and to its outputs, and at the top, the cells on paths into
+  and out of the partitions. The top's flat timing of release 1.1 left only 12.6 ps on these paths, less than the
+  budgets' split or the partitions' views show, and the partition's ``rst_n`` arc is about 310 ps early. A first swap
+  that judged them in each level's own timing left flat timing at -243.9 ps (run record Release 1.2 leakage recovery).
+
+The top's leakage at its power corner is mostly that of the memories' own views (2.578 of 2.649 mW at TT in release
+1.1). No flavour of the top's own cells can take it below 2.578 mW, 2.7% under release 1.1's figure, so the top's
+target of half is out of reach of a swap and stands open (Release 1.2 in the README).
+
+The partition's views are written again from the swapped partition, its LEF abstract being unchanged. The top is
+swapped against those views and its own views are rebuilt, and both GDS are merged again with the kit's RVT layouts.
+Each level has its own sign-off configuration with the same limits. Its frozen table starts from the release 1.1
+layout of that level and keeps the ports, pins, pin order, outline, placement, clock tree and logic, and every routing
+and via layer of the level, so that no wire may change. Its goals allow no cell added, removed or moved and no net
+rerouted, and hold the leakage at half of release 1.1's and the total power at release 1.1's.
