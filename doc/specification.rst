@@ -687,10 +687,11 @@ These cells keep their flavour:
 
 - the clock network, traced back from every clock pin through buffers, gates, muxes and dividers, since the insertion
   limits rest on it;
-- in the partition, the cells on paths from its data inputs and to its outputs, and at the top, the cells on paths into
+- in each level, the cells on paths from its data inputs and to its outputs, and at the top also those on paths into
   and out of the partitions. The top's flat timing of release 1.1 left only 12.6 ps on these paths, less than the
   budgets' split or the partitions' views show, and the partition's ``rst_n`` arc is about 310 ps early. A first swap
-  that judged them in each level's own timing left flat timing at -243.9 ps (run record Release 1.2 leakage recovery).
+  that judged them in each level's own timing left flat timing at -243.9 ps, and a swap of the top's own AXI4-Lite
+  paths put its views 7.2 ps from flat timing (run record Release 1.2 leakage recovery).
 
 The top's leakage at its power corner is mostly that of the memories' own views (2.578 of 2.649 mW at TT in release
 1.1). No flavour of the top's own cells can take it below 2.578 mW, 2.7% under release 1.1's figure, so the top's

@@ -28,13 +28,18 @@ report_worst_slack -min -digits 3
 report_flavours before
 report_power -corner slow
 
-# cells on paths into and out of the partitions stay as they are
-# The top sees those paths through the partitions' views, whose rst_n arc is about 310 ps early, and flat timing of
-# release 1.1 left 12.6 ps on them, so only flat timing could judge a swap there.
+# cells on paths into and out of the partitions, and from and to the pins, stay as they are
+# The top sees paths into the partitions through their views, whose rst_n arc is about 310 ps early, and flat timing of
+# release 1.1 left 12.6 ps on paths at the pins, so only flat timing could judge a swap there. The AXI4-Lite paths
+# at the pins also set the top's own views, which came 3.4 ps from flat timing in release 1.1 and 7.2 ps once swapped.
+set data_inputs [lmap port [get_ports -filter "direction == input"] {
+  expr {[get_full_name $port] in {clk_core scan_clk scan_mode} ? [continue] : $port}
+}]
 set held_cells {}
 foreach cell [concat \
   [get_fanin -to [get_pins -of_objects [get_cells u_port*] -filter "direction == input"] -only_cells] \
-  [get_fanout -from [get_pins -of_objects [get_cells u_port*] -filter "direction == output"] -only_cells]] {
+  [get_fanout -from [get_pins -of_objects [get_cells u_port*] -filter "direction == output"] -only_cells] \
+  [get_fanout -from $data_inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
   dict set held_cells [get_full_name $cell] 1
 }
 
