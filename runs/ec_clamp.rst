@@ -155,5 +155,29 @@ Failed and repeated runs
   kinds with the release 1.0 netlist.
 - ``--release`` cannot be combined with ``--record``, so each configuration had a recording run before its release run.
 
-Not checked: the ECO script refuses no bad input of its own. It stops on a missing register, an unconnected input, a
-net left without a wire and a timing miss, but none of these was provoked.
+The ECO script's own stops
+--------------------------
+
+Each stop of ``eco/ec_clamp/aec_port.tcl`` was provoked once by a bad input kept in ``tests/cases/``
+(``make eco-clamp-cases``, commit cb8f1d0, 49 s at four threads). Four cases write a copy of the release 1.0 partition
+with one fault, which the unchanged script reads with release 1.0's parasitics. The timing case reads release 1.0
+unchanged with 100 ps of setup uncertainty at the cancellation-code registers, which release 1.0 meets with 41.4 ps to
+spare and the clamp's two gate levels miss by 16.1 ps. The target fails when a case passes, as the unchanged release
+1.0 database with the project's constraints does (worst slacks 5.334 and 9.978 ps, as in run e1), and when a case stops
+with another message.
+
+==============  ==========================================================  ===================================================
+stop            bad input                                                   message
+==============  ==========================================================  ===================================================
+register count  ``ec_scaled[5]`` renamed                                    ``expected 32 ec_scaled registers, found 31``
+register input  ``ec_scaled[3]`` D pin off its net, with an input delay on  ``u_codes.ec_scaled\[3\]$_DFF_P_ has no connected
+                the open pin                                                D pin``
+free sites      every fill run cut below the AO31x2 width (7,403 fill       ``no free sites for eco_clamp_lane0_merge``
+                cells removed)
+unrouted net    input net of ``ec_scaled[3]`` marked special                ``net _05034_ has no wire after routing``
+timing          100 ps setup uncertainty at the ``ec_scaled`` clock pins    ``the ECO misses timing (max slack -16.06...)``
+==============  ==========================================================  ===================================================
+
+An open register input alone stops the script earlier, at the slack report before any change, with the timer's error
+(``STA-2200``) in place of the script's message, so that case gives the open pin an input delay to reach the script's
+own check. The script is frozen with release 1.1 and stays as it is.

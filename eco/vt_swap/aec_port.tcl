@@ -32,6 +32,7 @@ set data_inputs [lmap port $inputs { expr {[get_full_name $port] in {clk_core sc
 foreach cell [concat [get_fanout -from $data_inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
   dict set held_cells [get_full_name $cell] 1
 }
+set held_cells [dict merge $held_cells [static_trees {scan_en scan_mode}]]
 
 # Every path that a swap slows keeps 15 ps in this timer. Release 1.1 signed off 9.1 ps of setup, and this timer read
 # the same endpoint 3.7 ps lower and its worst hold 0.1 ps higher than the sign-off did; the top's worst hold read

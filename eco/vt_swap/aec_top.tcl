@@ -42,6 +42,7 @@ foreach cell [concat \
   [get_fanout -from $data_inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
   dict set held_cells [get_full_name $cell] 1
 }
+set held_cells [dict merge $held_cells [static_trees {scan_en scan_mode}]]
 
 # the guard band of the partition's swap, whose reason is given there
 set setup_guard 15e-12

@@ -7,7 +7,7 @@ proc twin {master} {
   return $stem[dict get $::slower $flavour]
 }
 
-# clock network, traced back from every clock pin through buffers, gates, muxes and dividers
+# clock network, traced back from every clock pin through buffers, gates, muxes and dividers, by the timer's names
 # A register or clock gate on the way is followed through its clock pin alone, so that logic on enables stays data.
 proc clock_network {} {
   set network {}
@@ -28,10 +28,11 @@ proc clock_network {} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} continue
+      if {[$term getIoType] ne "OUTPUT"} continue
       set inst [$term getInst]
-      if {[dict exists $network [$inst getName]] || [[$inst getMaster] isBlock]} continue
-      dict set network [$inst getName] 1
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $network $name] || [[$inst getMaster] isBlock]} continue
+      dict set network $name 1
       set clock_terms [lmap input [$inst getITerms] {
         expr {[[$input getMTerm] getSigType] eq "CLOCK" ? $input : [continue]}
       }]
@@ -48,7 +49,43 @@ proc clock_network {} {
   if {[dict size $network] < 10} {
     error "clock network traced to [dict size $network] cells, too few to be the tree"
   }
+
+  # A cell that loads a clock net at a data pin, such as a divider's feedback, sets that net's delay too.
+  foreach name [dict keys $network] {
+    foreach term [[$::block findInst $name] getITerms] {
+      if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+      foreach load [[$term getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} {
+          dict set network [string map {\\ {}} [[$load getInst] getName]] 1
+        }
+      }
+    }
+  }
   return $network
+}
+
+# buffers and inverters that spread a static control input
+# Case analysis holds these nets, so the timer gives them no transition, but the slew limit still applies to them.
+proc static_trees {ports} {
+  set cells {}
+  set nets [lmap port $ports { [$::block findBTerm $port] getNet }]
+  while {$nets ne {}} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $cells $name]} continue
+      dict set cells $name 1
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
 }
 
 # cells that may take a slower flavour: logic cells and registers with a twin in both views, the clock network aside
