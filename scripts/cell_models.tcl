@@ -14,7 +14,7 @@ set used {}
 foreach netlist $netlists {
   set file [open $netlist]
   foreach line [split [read $file] \n] {
-    if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:L|SL))\s} $line -> cell]} {
+    if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:L|SL|R))\s} $line -> cell]} {
       dict set used $cell 1
     }
   }
