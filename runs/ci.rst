@@ -66,3 +66,12 @@ same six lines, while the clean rebuild ms3 ran its sign-offs on the same machin
 
 On a quiet machine CI passed from a clean clone of commit 01dc51f, which names release 1.1, in 954 s (run ci10), with
 the same six lines, so it keeps to the 20 minutes that it aims at.
+
+From commit a2f5e32 CI also runs the lock and design checks of both release 1.2 configurations. Their bench is byte
+for byte release 1.1's, since they name the same design files and the same patched sources, so it is not run twice.
+CI passed from a clean clone of commit ba5d807 in 1,923 s (run ci12), with a seventh line::
+
+    ci: release 1.2 sign-off checks lock,design of aec_port and aec_top passed
+
+Three sign-off runs of release 1.2 shared the machine during ci12, so it does not show whether CI keeps to 20
+minutes; the two new checks took 41 s and 51 s alone.

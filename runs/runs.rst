@@ -56,10 +56,29 @@ ci10      01dc51f     both         the whole CI from a clean clone  -          -
 rl3       1bcf243     aec_port     ECO release run: SIGNOFF PASS    +9.1       0           +9.8    -             0      6,244 um2
 rl4       1bcf243     aec_top      ECO release run: SIGNOFF PASS    0          0           +8.2    -             0      75,437 um2
 ms3       1bcf243     both         make signoff, 1.0 and its ECO    0          0           +8.2    -             0      75,437 um2
+vb1-vb4   83e54e2*    both         power of release 1.1, TT and SS  -          -           -       -             -      -
+vt1       83e54e2*    aec_port     flavour swap, logic alone        0 (+5.4)   0           +10.0   -             -      -
+vt2       83e54e2*    both         swap with registers; flat fails  -243.9     -           -       -             -      -
+vt3       83e54e2*    both         swap, top boundary kept          -8.6       -           -       -             -      -
+vt4       a2f5e32     both         swap, port paths kept            0 (+5.7)   0           +10.0   -             -      -
+sf5       a2f5e32     aec_port     swap sign-off: FAIL, frozen,     +9.4       0           +9.9    -             0      6,244 um2
+                                   electrical
+vt5       61405be     both         swap, the top's pins kept        0          0           -       -             -      -
+vt6       17ebcfb     both         release 1.2 swap, final, GDS     0 (+5.7)   0           +10.0   -             -      6,244 um2
+sv1       17ebcfb     aec_port     swap sign-off: SIGNOFF PASS      +9.4       0           +9.9    -             0      6,244 um2
+vp1       17ebcfb     aec_port     power of release 1.2 at SS       -          -           -       -             -      -
+sv2       17ebcfb     aec_top      swap sign-off: FAIL, leakage     0          0           +9.1    -             0      75,437 um2
+                                   goal
+vp2       17ebcfb     aec_top      power of release 1.2 at SS       -          -           -       -             -      -
+vr1       ba5d807     both         reports on the 1.2 layouts       0          0           +9.3    -             -      -
+vh1       d86a751*    both         hand-off, release 1.2            -          -           -       -             -      -
+rl5       17ebcfb     aec_port     swap release run: SIGNOFF PASS   +9.4       0           +9.9    -             0      6,244 um2
+ci12      ba5d807     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
-For p1 and e1 the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1 are the
-router's timer's, those of the sign-off runs the sign-off's. The area of a placement is the partition's placed
+For p1, e1 and the swap runs the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1
+and of the swap runs are the router's timer's, of the partition where a run covers both levels, but for vt2, vt3 and
+vt5, whose setup is that of flat timing of both levels at SS, and those of the sign-off runs are the sign-off's. The area of a placement is the partition's placed
 utilization or the top's die in um. A commit marked * had the files of the next commit beside it, uncommitted.
 
 Records:
@@ -76,7 +95,8 @@ Records:
 - ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci10
 - ``release.rst``: rl1, rl2 and ms2 for release 1.0, rl3, rl4 and ms3 for release 1.1
 - ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1, and the failed attempts sf1 to sf4
-- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run ms3, on the release 1.1
+- ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1 and rl5, release 1.2; ``ci.rst``: ci12
+- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and

@@ -35,6 +35,24 @@ aec_port_eco,setup_slack_ns,0.009075
 aec_port_eco,synth_cells,38518
 aec_port_eco,timed_endpoints,17302
 aec_port_eco,wire_length_um,256483
+aec_port_vt,bench_cycles,3442
+aec_port_vt,bench_ec_latency_cycles,6
+aec_port_vt,bench_loop_latency_cycles,10
+aec_port_vt,bench_symbols_per_cycle,4
+aec_port_vt,bench_tx_latency_cycles,6
+aec_port_vt,cell_area_um2,6243.56
+aec_port_vt,core_area_um2,10125.5
+aec_port_vt,die_area_um2,10574.2
+aec_port_vt,excepted_endpoints,4
+aec_port_vt,exceptions,8
+aec_port_vt,hold_slack_ns,0.009866
+aec_port_vt,max_delays_ns,1
+aec_port_vt,period_ns,1
+aec_port_vt,power_mw,15.3562
+aec_port_vt,setup_slack_ns,0.009443
+aec_port_vt,synth_cells,38518
+aec_port_vt,timed_endpoints,17302
+aec_port_vt,wire_length_um,256483
 aec_top,bench_cycles,3442
 aec_top,bench_ec_latency_cycles,6
 aec_top,bench_loop_latency_cycles,10
@@ -75,3 +93,23 @@ aec_top_eco,setup_slack_ns,0
 aec_top_eco,synth_cells,6474
 aec_top_eco,timed_endpoints,14248
 aec_top_eco,wire_length_um,291787
+aec_top_vt,bench_cycles,3442
+aec_top_vt,bench_ec_latency_cycles,6
+aec_top_vt,bench_loop_latency_cycles,10
+aec_top_vt,bench_symbols_per_cycle,4
+aec_top_vt,bench_tx_latency_cycles,6
+aec_top_vt,cell_area_um2,2368.1
+aec_top_vt,code_latency_difference,0
+aec_top_vt,core_area_um2,73957.1
+aec_top_vt,die_area_um2,75436.6
+aec_top_vt,excepted_endpoints,120
+aec_top_vt,exceptions,10
+aec_top_vt,hold_slack_ns,0.009135
+aec_top_vt,max_delays_ns,1
+aec_top_vt,multicycles,3
+aec_top_vt,period_ns,1
+aec_top_vt,power_mw,220.828
+aec_top_vt,setup_slack_ns,0
+aec_top_vt,synth_cells,6474
+aec_top_vt,timed_endpoints,14248
+aec_top_vt,wire_length_um,291787
