@@ -674,8 +674,8 @@ slack, with a timing update after each round: SLVT logic to LVT first, then LVT 
 so that slack goes first where a swap saves most. A round swaps every cell whose worst path keeps the round's threshold
 of setup slack (300 ps down to 15 ps for logic, 25 ps for registers). Each endpoint must then keep 15 ps, or the slack
 that it had at the start where that was less. A path under its floor takes back the round's swaps on it, the slowest
-cells first, and then those on its nets, its registers' clock leaves and its fan-in. A register round that still fails
-is taken back whole. A second pass over the logic rounds gives the cells taken back another chance.
+cells first, and then those on its nets, its registers' clock leaves and its fan-in. A round that still fails is
+taken back whole. A second pass over the logic rounds gives the cells taken back another chance.
 
 The guard band of 15 ps covers the timer that the script uses. Release 1.1 signed off 9.1 ps of setup, and the router's
 timer read the same endpoint 3.7 ps lower and the worst hold 0.1 ps higher than the sign-off did. At the top it read
@@ -686,7 +686,10 @@ picosecond.
 These cells keep their flavour:
 
 - the clock network, traced back from every clock pin through buffers, gates, muxes and dividers, since the insertion
-  limits rest on it;
+  limits rest on it, and every cell that loads a clock net at a data pin, such as a divider's feedback, since it sets
+  that net's delay;
+- the buffers and inverters that spread ``scan_en`` and ``scan_mode``, whose nets case analysis holds, so that the timer
+  gives them no transition while the slew limit still applies to them;
 - in each level, the cells on paths from its data inputs and to its outputs, and at the top also those on paths into
   and out of the partitions. The top's flat timing of release 1.1 left only 12.6 ps on these paths, less than the
   budgets' split or the partitions' views show, and the partition's ``rst_n`` arc is about 310 ps early. A first swap
