@@ -88,7 +88,7 @@ proc static_trees {ports} {
   return $cells
 }
 
-# cells that may take a slower flavour: logic cells and registers with a twin in both views, the clock network aside
+# cells that may take a slower flavour: logic cells and registers with a twin in both views, held cells aside
 proc swap_candidates {clock_cells} {
   set candidates {}
   foreach inst [get_cells *] {
@@ -180,7 +180,8 @@ proc leaf_registers {name} {
 }
 
 # Each violating path takes back the swaps of this round on it, the slowest cells first, until about a third more than
-# its deficit is regained; with none on the path, the swapped loads of its nets go back. What goes back stays.
+# its deficit is regained. From the fourth pass the swapped loads of its nets and the registers on the leaves of its
+# ends go back too, and from the seventh the whole fan-in of its end. What goes back stays.
 proc take_back {violations round everything} {
   set count 0
   foreach violation $violations {
@@ -329,8 +330,8 @@ proc electrical_misses {} {
   list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
 }
 
-# the whole swap: logic from slvt to lvt, then from lvt to rvt, then registers from lvt to rvt, each in rounds of
-# falling slack
+# the whole swap: logic from slvt to lvt, then registers from lvt to rvt, then logic from lvt to rvt, each in rounds
+# of falling slack
 proc swap_flavours {setup_thresholds register_thresholds} {
   set ::clock_cells [clock_network]
   puts "clock network: [dict size $::clock_cells] cells kept as they are"
@@ -355,8 +356,7 @@ proc swap_flavours {setup_thresholds register_thresholds} {
   set ::kept {}
 
   # Slack goes first where a swap saves most: an slvt cell leaks about ten times an lvt one, and a register about
-  # three times a logic cell. A register round that can't keep every floor is taken back whole, because a slower
-  # register moves its leaf's clock.
+  # three times a logic cell.
   foreach threshold $setup_thresholds {
     swap_round SL [expr {$threshold * 1e-12}] logic
   }
