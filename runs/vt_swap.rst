@@ -207,7 +207,8 @@ Verdicts::
          SIGNOFF FAIL aec_top_vt (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults,
          record
 
-sv2 began before ``signoff/pending`` held the top's leakage row, so its verdict is FAIL where the row makes it OPEN.
+sv2 began before ``signoff/pending`` held the top's leakage row, so its verdict is FAIL where the row would make it
+OPEN. The release run rl6 read the row and marked the goal open.
 Both recording runs wrote their rows to ``runs/signoff.csv``.
 
 Project reports on the release 1.2 layouts
@@ -249,14 +250,24 @@ sv2.
 Release runs and CI
 -------------------
 
-``signoff run --release`` passed on the partition (run rl5)::
+``signoff run --release`` passed on the partition (run rl5), and on the top it matched every recorded figure and
+refused the open leakage goal, which a release may not carry (run rl6)::
 
     SIGNOFF PASS aec_port_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+    FAIL  goals        12 of 13 items passed
+            fail leakage_power_mw: 2.6115 (at most 1.3243) [open: ...]
+    PASS  record       22 of 22 items passed
+    SIGNOFF FAIL aec_top_vt (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 
 The hand-off of release 1.2 (run vh1) built the top's views from the swapped top with the swapped partition's views,
 compared both levels' views with flat timing (every group within 5 ps, the partition's ``rst_n`` arc listed without a
 verdict as before) and the chip-side constraints with flat timing (every residual and AXI4-Lite port within 2.0 ps),
-and wrote a manifest of 35 files. CI passed from a clean clone of commit ba5d807 (run ci12, ``runs/ci.rst``).
+and wrote a manifest of 35 files. It ran again at commit cd7e9c5 (run vh2), which the manifest names with release
+1.2: the top's views came within 3.4 ps of flat timing (``s_axi_arvalid`` hold at SS, as in release 1.1), the
+chip-side constraints within 1.8 ps, and ``make handoff-cases`` refused every bad case, the copy of the chip-side
+constraints without its multicycle pairs among them (``fail: SS s_axi_arready setup: view -157.2 ps, flat 842.9 ps,
+-1000.1 ps``). CI passed from a clean clone of commit ba5d807 (run ci12, ``runs/ci.rst``).
 
 No ``make signoff`` from a clean clone has rebuilt release 1.2 and run the six configurations yet.
 
