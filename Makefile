@@ -231,9 +231,13 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 	rm -f $(PICTURE_DIR)/*.png.log
 
 # every level from the sources to GDS, release 1.0, the clamp ECO of release 1.1 and the flavour swap of release 1.2,
-# the sign-off command on all six configurations, two side by side, the project's own reports on the current release's
-# layouts, and its hand-off
-# Every step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
+# the sign-off command on all six configurations, the project's own reports on the current release's layouts, and its
+# hand-off
+# Two sign-offs run side by side, and each top after its partition, whose report the top's levels check reads. Every
+# step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
+SIGNOFF_PAIRS := $(PORT):port_full,$(PORT)_eco:port_eco $(PORT)_vt:port_vt,$(TOP):top_full \
+  $(TOP)_eco:top_eco,$(TOP)_vt:top_vt
+
 signoff:
 	$(MAKE) gds-port abstract-port
 	$(MAKE) gds-top
@@ -242,12 +246,13 @@ signoff:
 	$(MAKE) eco-vt-port eco-vt-views
 	$(MAKE) eco-vt-top
 	status=0; \
-	for pair in full:$(PORT):$(TOP) eco:$(PORT)_eco:$(TOP)_eco vt:$(PORT)_vt:$(TOP)_vt; do \
-	  out=$${pair%%:*}; levels=$${pair#*:}; port=$${levels%:*}; top=$${levels#*:}; \
-	  signoff run signoff/$$port.toml --out build/signoff_port_$$out > build/signoff_port_$$out.log 2>&1 & \
-	  signoff run signoff/$$top.toml --out build/signoff_top_$$out > build/signoff_top_$$out.log 2>&1; \
-	  top_status=$$?; wait $$! || status=1; test $$top_status -eq 0 || status=1; \
-	  tail -1 build/signoff_port_$$out.log build/signoff_top_$$out.log; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  first=$${pair%%,*}; second=$${pair#*,}; \
+	  signoff run signoff/$${first%%:*}.toml --out build/signoff_$${first#*:} > build/signoff_$${first#*:}.log 2>&1 & \
+	  signoff run signoff/$${second%%:*}.toml --out build/signoff_$${second#*:} > build/signoff_$${second#*:}.log 2>&1 \
+	    || status=1; \
+	  wait $$! || status=1; \
+	  tail -n 1 build/signoff_$${first#*:}.log build/signoff_$${second#*:}.log; \
 	done; \
 	$(MAKE) -k reports report-cases $(VT_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
