@@ -110,6 +110,9 @@ with their views and GDS. The partition's rounds, setup and hold in ps as the ro
     eco: worst max slack 5.699, start 5.334
     eco: worst min slack 9.982, start 9.978
 
+Commit ee7add1 later corrected three comments of ``swap.tcl``. The partition's swap, run again from it at 8 threads,
+wrote a DEF equal byte for byte to that of vt6.
+
 Swaps by kind, from the start's and the final layout's component lists:
 
 ================================  =========  ======
