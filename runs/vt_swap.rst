@@ -104,11 +104,16 @@ with their views and GDS. The partition's rounds, setup and hold in ps as the ro
     round logic SL 300 ps:   442 swapped,    2 taken back in 2 passes, worst setup 5.36 ps, hold 9.98 ps
     round register L 300 ps:  1179 swapped,  176 taken back in 8 passes, worst setup 5.40 ps, hold 10.01 ps
     round logic L 300 ps:  6332 swapped,   10 taken back in 2 passes, worst setup 5.70 ps, hold 9.98 ps
+    round logic L  15 ps:  3054 swapped, 3047 taken back in 7 passes, worst setup 5.70 ps, hold 9.98 ps
     round logic L  15 ps:  4206 swapped, 4206 taken back in 8 passes, worst setup 5.70 ps, hold 9.98 ps
     swapped: 28109 cells, 9654 taken back for good
     flavours after: slvt 1045, lvt 13054, rvt 28077
     eco: worst max slack 5.699, start 5.334
     eco: worst min slack 9.982, start 9.978
+
+The second ``L 15 ps`` line is the last round of the second pass over the logic rounds. The script's own count of
+28,109 swapped cells leaves out 761 SLVT cells that kept their LVT swap when their RVT swap was taken back; the
+component lists below give 28,870, as the sign-off's frozen check does.
 
 Commit ee7add1 later corrected three comments of ``swap.tcl``. The partition's swap, run again from it at 8 threads,
 wrote a DEF equal byte for byte to that of vt6.
