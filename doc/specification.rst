@@ -700,7 +700,9 @@ The top's leakage at its power corner is mostly that of the memories' own views 
 1.1). No flavour of the top's own cells can take it below 2.578 mW, 2.7% under release 1.1's figure, so the top's
 target of half is out of reach of a swap and stands open (Release 1.2 in the README).
 
-The partition's views are written again from the swapped partition, its LEF abstract being unchanged. The top is
+The partition's views are written again from the swapped partition. Its LEF abstract differs from release 1.1's only
+by the obstructions that the abstract writer puts over the whole block on the RVT implant layers (``RVTN`` and
+``RVTP``), as it does on the LVT and SLVT ones, and its pins and routing obstructions are unchanged. The top is
 swapped against those views and its own views are rebuilt, and both GDS are merged again with the kit's RVT layouts.
 Each level has its own sign-off configuration with the same limits. Its frozen table starts from the release 1.1
 layout of that level and keeps the ports, pins, pin order, outline, placement, clock tree and logic, and every routing
