@@ -75,3 +75,6 @@ CI passed from a clean clone of commit ba5d807 in 1,923 s (run ci12), with a sev
 
 Three sign-off runs of release 1.2 shared the machine during ci12, so it does not show whether CI keeps to 20
 minutes; the two new checks took 41 s and 51 s alone.
+
+On a quiet machine CI passed from a clean clone of commit f0bf605, which records release 1.2, in 1,065 s (run ci14),
+with the same seven lines, so it keeps to the 20 minutes that it aims at.
