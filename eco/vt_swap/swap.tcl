@@ -383,3 +383,70 @@ proc swap_flavours {setup_thresholds register_thresholds} {
   }
   puts "swapped: [dict size $::swapped] cells, [dict size $::kept] taken back for good"
 }
+
+# the start's routed layout with its parasitics at each corner, and its worst setup and hold
+# The layout's own libraries replace those read before it, so the slower flavour's LEF is read again.
+proc read_start {} {
+  read_db $::env(START_DB)
+  set ::block [ord::get_db_block]
+  set ::db [ord::get_db]
+  foreach lef $::cell_lefs {
+    if {[$::db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef -library $lef
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(START_SPEF)
+  }
+  set start [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_flavours before
+  report_power -corner slow
+  return $start
+}
+
+# cells on the paths from a level's data inputs and to its outputs, and the static control trees
+proc pin_path_cells {non_data} {
+  set data_inputs [lmap port [get_ports -filter "direction == input"] {
+    expr {[get_full_name $port] in $non_data ? [continue] : $port}
+  }]
+  set cells {}
+  foreach cell [concat [get_fanout -from $data_inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+    dict set cells [get_full_name $cell] 1
+  }
+  dict merge $cells [static_trees {scan_en scan_mode}]
+}
+
+# the swapped layout, its netlist and parasitics, the level's own reports, and no margin given away against the start
+proc finish_swap {start args} {
+  report_flavours after
+  report_power -corner slow
+
+  connect_supplies
+  check_placement -verbose
+  save_stage final
+  write_verilog $::build_dir/final.v
+
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build_dir/final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::build_dir/final.spef
+  }
+  report_stage final
+  report_worst_slack -min -digits 3
+  foreach report $args {
+    $report
+  }
+  report_vt_share
+
+  foreach delay {max min} start_slack $start {
+    set slack [sta::worst_slack -$delay]
+    puts [format "eco: worst %s slack %.3f, start %.3f" $delay $slack $start_slack]
+    if {$slack < $start_slack - 1e-3} {
+      error "the swap lost timing ($delay slack $slack, start $start_slack)"
+    }
+  }
+}
