@@ -255,6 +255,33 @@ cells abut, pass it, and the kit's RVT layouts draw none of those layers (no sha
 GDS). The swap therefore needs no rule on which flavours may abut, and drc and lvs passed at both levels in sv1 and
 sv2.
 
+The swap script's own stops
+---------------------------
+
+``make eco-vt-cases`` runs the unchanged swap script of the partition on bad inputs kept in ``tests/cases/`` and
+requires each stop's own message. It ran at commit d1c0ca1 in 5 minutes at four threads and passed:
+
+====================  ======================================================  ======================================================
+stop                  bad input                                               message
+====================  ======================================================  ======================================================
+clock network         every clock pin of release 1.1 disconnected             ``clock network traced to 0 cells, too few to be the
+                                                                              tree``
+twin in the views     a session without the RVT views (``FLAVOURS`` of LVT    ``INVx1_ASAP7_75t_L has no INVx1_ASAP7_75t_R in the
+                      and SLVT)                                               views``
+nothing to swap       every standard cell already RVT                         ``no cell can take a slower flavour``
+electrical misses     a 200 ps transition limit in a copy of the              ``slew, capacitance and fanout misses went from 0 0 0
+                      constraints, which release 1.1 meets (198 ps)           to 287 0 0``
+end check             the start's parasitics read in fF where they are pF     ``the swap lost timing (max slack -254.43..., start
+                                                                              70.81...)``
+round under floor     none reaches it                                         ``round ... paths under their floor``
+cell moved or added   none reaches it                                         ``a cell moved or was added``
+====================  ======================================================  ======================================================
+
+A round that cannot keep its floors is taken back whole, which returns the netlist to the one that the round before
+it passed with, and the parasitics read again are the same, so no input can leave a round under its floor after that.
+A twin keeps the footprint and origin of the cell it replaces, so no input can move a cell. Both stops stay as guards
+against a change of the router. The top's script shares these procedures and has no cases of its own.
+
 Release runs and CI
 -------------------
 
