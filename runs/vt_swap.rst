@@ -116,7 +116,9 @@ The second ``L 15 ps`` line is the last round of the second pass over the logic 
 component lists below give 28,870, as the sign-off's frozen check does.
 
 Commit ee7add1 later corrected three comments of ``swap.tcl``. The partition's swap, run again from it at 8 threads,
-wrote a DEF equal byte for byte to that of vt6.
+wrote a DEF equal byte for byte to that of vt6. Commit d1c0ca1 moved the reading of the start, the set of pin-path
+cells and the finish, which both level scripts repeated, into ``swap.tcl``. Both levels' swaps run again from it wrote
+the DEF, netlist and SPEF of vt6 byte for byte, with the same round lines.
 
 Swaps by kind, from the start's and the final layout's component lists:
 
