@@ -70,6 +70,32 @@ signoff-vt-top: $(TOP_VT_DIR)/final.gds
 
 .PHONY: eco-vt-port eco-vt-views eco-vt-top signoff-vt-port signoff-vt-top
 
+# the swap's timer against the sign-off at every endpoint of both swapped levels, once both sign-offs have run
+# $(call vt_guard,level,layout folder,sign-off folder,sdc,log folder)
+define vt_guard
+FLAVOURS="$(ALL_FLAVOURS)" $(REPAIR_CORNERS) PORT_DIR=$(PORT_VT_DIR) LAYOUT_DIR=$(2) SIGNOFF_DIR=$(3) \
+  $(call layout,$(1),$(5),eco/vt_swap/guard.tcl,$(4),guard)
+endef
+
+eco-vt-guard: $(PORT_VT_DIR)/final.odb $(TOP_VT_DIR)/final.odb
+	$(call vt_guard,$(PORT),$(PORT_VT_DIR),build/signoff_port_vt,$(PORT_SDC),$(PORT_VT_DIR))
+	$(call vt_guard,$(TOP),$(TOP_VT_DIR),build/signoff_top_vt,$(TOP_SDC),$(TOP_VT_DIR))
+	grep -h '^guard:' $(PORT_VT_DIR)/guard.log $(TOP_VT_DIR)/guard.log
+
+# an endpoint that the swapped layout lacks
+eco-vt-guard-cases: $(PORT_VT_DIR)/final.odb
+	$(call vt_case_folder,guard_endpoint)
+	for corner in SS FF; do \
+	  mkdir -p $(VT_CASE_DIR)/guard_endpoint/timing/func/$$corner; \
+	  sed '0,/^slack\tmax\tsetup\t/s/\$$_DFF_P_\/D\t/$$_DFF_P_\/Z\t/' build/signoff_port_vt/timing/func/$$corner/sta.tsv \
+	    > $(VT_CASE_DIR)/guard_endpoint/timing/func/$$corner/sta.tsv; \
+	done
+	grep -q '_DFF_P_/Z' $(VT_CASE_DIR)/guard_endpoint/timing/func/SS/sta.tsv
+	! $(call vt_guard,$(PORT),$(PORT_VT_DIR),$(VT_CASE_DIR)/guard_endpoint,$(PORT_SDC),$(VT_CASE_DIR)/guard_endpoint)
+	grep -E 'endpoint \S+_DFF_P_/Z has no path in this timer' $(VT_CASE_DIR)/guard_endpoint/guard.log
+
+.PHONY: eco-vt-guard eco-vt-guard-cases
+
 # the project's own reports on the swapped layouts, whose tables in runs/ then hold release 1.2
 VT_REPORT_VARS := PORT_DIR=$(PORT_VT_DIR) TOP_DIR=$(TOP_VT_DIR) FLOORPLAN_DIR=$(PORT_DIR) REPORT_DIR=build/reports_vt \
   IR_PORT_DIR=build/signoff_port_vt/ir IR_TOP_DIR=build/signoff_top_vt/ir FLAVOURS="$(ALL_FLAVOURS)"
