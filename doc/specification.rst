@@ -681,7 +681,9 @@ The guard band of 15 ps covers the timer that the script uses. Release 1.1 signe
 timer read the same endpoint 3.7 ps lower and the worst hold 0.1 ps higher than the sign-off did. At the top it read
 the worst hold 2.5 ps lower. An endpoint under the guard band may lose up to 0.5 ps while it stays 0.5 ps clear of the
 level's start worst, because a slower register has less clock pin load and so moves its leaf's clock by tenths of a
-picosecond.
+picosecond. Measured after the swap at every func endpoint that the router's timer reads under 30 ps, that timer read
+at most 2.1 ps more slack than the sign-off in the partition and 5.9 ps at one endpoint of the top, within the 5.2 ps
+and 6.8 ps that the guard band leaves above the release 1.1 hold figures (run record Release 1.2 leakage recovery).
 
 These cells keep their flavour:
 
