@@ -70,17 +70,20 @@ signoff-vt-top: $(TOP_VT_DIR)/final.gds
 
 .PHONY: eco-vt-port eco-vt-views eco-vt-top signoff-vt-port signoff-vt-top
 
-# the swap's timer against the sign-off at every endpoint of both swapped levels, once both sign-offs have run
-# $(call vt_guard,level,layout folder,sign-off folder,sdc,log folder)
+# the swap's timer against the sign-off at every endpoint of both swapped levels in both modes, once both sign-offs
+# have run
+# $(call vt_guard,level,layout folder,sign-off folder,mode,sdc,log folder)
 define vt_guard
-FLAVOURS="$(ALL_FLAVOURS)" $(REPAIR_CORNERS) PORT_DIR=$(PORT_VT_DIR) LAYOUT_DIR=$(2) SIGNOFF_DIR=$(3) \
-  $(call layout,$(1),$(5),eco/vt_swap/guard.tcl,$(4),guard)
+FLAVOURS="$(ALL_FLAVOURS)" $(REPAIR_CORNERS) PORT_DIR=$(PORT_VT_DIR) LAYOUT_DIR=$(2) SIGNOFF_DIR=$(3) MODE=$(4) \
+  $(call layout,$(1),$(6),eco/vt_swap/guard.tcl,$(5),guard_$(4))
 endef
 
 eco-vt-guard: $(PORT_VT_DIR)/final.odb $(TOP_VT_DIR)/final.odb
-	$(call vt_guard,$(PORT),$(PORT_VT_DIR),build/signoff_port_vt,$(PORT_SDC),$(PORT_VT_DIR))
-	$(call vt_guard,$(TOP),$(TOP_VT_DIR),build/signoff_top_vt,$(TOP_SDC),$(TOP_VT_DIR))
-	grep -h '^guard:' $(PORT_VT_DIR)/guard.log $(TOP_VT_DIR)/guard.log
+	$(call vt_guard,$(PORT),$(PORT_VT_DIR),build/signoff_port_vt,func,$(PORT_SDC),$(PORT_VT_DIR))
+	$(call vt_guard,$(PORT),$(PORT_VT_DIR),build/signoff_port_vt,shift,constraints/$(PORT).shift.sdc,$(PORT_VT_DIR))
+	$(call vt_guard,$(TOP),$(TOP_VT_DIR),build/signoff_top_vt,func,$(TOP_SDC),$(TOP_VT_DIR))
+	$(call vt_guard,$(TOP),$(TOP_VT_DIR),build/signoff_top_vt,shift,constraints/$(TOP).shift.sdc,$(TOP_VT_DIR))
+	grep -h '^guard:' $(PORT_VT_DIR)/guard_*.log $(TOP_VT_DIR)/guard_*.log
 
 # an endpoint that the swapped layout lacks
 eco-vt-guard-cases: $(PORT_VT_DIR)/final.odb
@@ -91,8 +94,8 @@ eco-vt-guard-cases: $(PORT_VT_DIR)/final.odb
 	    > $(VT_CASE_DIR)/guard_endpoint/timing/func/$$corner/sta.tsv; \
 	done
 	grep -q '_DFF_P_/Z' $(VT_CASE_DIR)/guard_endpoint/timing/func/SS/sta.tsv
-	! $(call vt_guard,$(PORT),$(PORT_VT_DIR),$(VT_CASE_DIR)/guard_endpoint,$(PORT_SDC),$(VT_CASE_DIR)/guard_endpoint)
-	grep -E 'endpoint \S+_DFF_P_/Z has no path in this timer' $(VT_CASE_DIR)/guard_endpoint/guard.log
+	! $(call vt_guard,$(PORT),$(PORT_VT_DIR),$(VT_CASE_DIR)/guard_endpoint,func,$(PORT_SDC),$(VT_CASE_DIR)/guard_endpoint)
+	grep -E 'endpoint \S+_DFF_P_/Z has no path in this timer' $(VT_CASE_DIR)/guard_endpoint/guard_func.log
 
 .PHONY: eco-vt-guard eco-vt-guard-cases
 

@@ -59,10 +59,11 @@ proc timer_slacks {delay corner} {
 
 # every endpoint in both timers
 # A positive difference is this timer reading more slack than the sign-off, which the guard band must cover.
-set table [open $build_dir/guard.tsv w]
+set mode $::env(MODE)
+set table [open $build_dir/guard_$mode.tsv w]
 foreach {check delay} {setup max hold min} {
   foreach {signoff_corner corner} {SS slow FF fast} {
-    set reference [signoff_slacks $::env(SIGNOFF_DIR)/timing/func/$signoff_corner/sta.tsv $delay]
+    set reference [signoff_slacks $::env(SIGNOFF_DIR)/timing/$mode/$signoff_corner/sta.tsv $delay]
     set timer [timer_slacks $delay $corner]
     set differences {}
     dict for {pin signoff_slack} $reference {
@@ -84,8 +85,8 @@ foreach {check delay} {setup max hold min} {
         lappend widest [format "%+.3f ps" [tcl::mathfunc::max {*}$within]]
       }
     }
-    puts [format "guard: %s %s, %d endpoints, this timer less the sign-off at most %s where it reads under 30 ps, %s under 100 ps, %s in all" \
-      $check $signoff_corner [llength $differences] {*}$widest]
+    puts [format "guard: %s %s %s, %d endpoints, this timer less the sign-off at most %s where it reads under 30 ps, %s under 100 ps, %s in all" \
+      $mode $check $signoff_corner [llength $differences] {*}$widest]
   }
 }
 close $table
