@@ -79,7 +79,8 @@ ci12      ba5d807     both         the whole CI from a clean clone  -          -
 vh2       cd7e9c5     both         hand-off, release 1.2            -          -           -       -             -      -
 ci14      f0bf605     both         the whole CI from a clean clone  -          -           -       -             -      -
 vg1       c275370     both         swap timer against the sign-off  -          -           -       -             -      -
-                                   at every endpoint
+                                   at every func endpoint
+vg2       2931073     both         the same, func and shift modes   -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1 and the swap runs the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1
@@ -101,7 +102,7 @@ Records:
 - ``backend_port.rst``: rf1; ``backend_top.rst``: r4 and rf2; ``signoff_top.rst``: so3; ``ci.rst``: ci4 to ci10
 - ``release.rst``: rl1, rl2 and ms2 for release 1.0, rl3, rl4 and ms3 for release 1.1
 - ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1, and the failed attempts sf1 to sf4
-- ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1, vh2, rl5, rl6 and vg1, release 1.2; ``ci.rst``: ci12 and ci14
+- ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1, vh2, rl5, rl6, vg1 and vg2, release 1.2; ``ci.rst``: ci12 and ci14
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 

@@ -311,33 +311,45 @@ No ``make signoff`` from a clean clone has rebuilt release 1.2 and run the six c
 The guard band at every endpoint
 --------------------------------
 
-The guard band was derived from the worst setup and hold endpoint of each level. Run vg1 (``make eco-vt-guard``,
-commit c275370) measured it at every endpoint instead: it reads each swapped level as the swap's timer did, both corners
-and one set of parasitics, and compares its slack with the sign-off's endpoint tables of sv1 and sv2 for the func mode.
-Each figure is the widest difference, this timer's slack less the sign-off's, over the endpoints that this timer reads
-under 30 ps, under 100 ps and at any slack. A swap stops at 15 ps in this timer, so the endpoints under 30 ps are those
-that it can bring near the guard band.
+The guard band was derived from the worst setup and hold endpoint of each level. Run vg2 (``make eco-vt-guard``,
+commit 2931073) measured it at every endpoint instead: it reads each swapped level as the swap's timer did, both
+corners and one set of parasitics, and compares its slack with the sign-off's endpoint tables of sv1 and sv2 in both
+modes. Each figure is the widest difference, this timer's slack less the sign-off's, over the endpoints that this timer
+reads under 30 ps, under 100 ps and at any slack. A swap stops at 15 ps in this timer, so the endpoints under 30 ps are
+those that it can bring near the guard band. Run vg1 (commit c275370) measured the func mode alone, with the same
+figures.
 
-===========================  =========  ============  =============  ==========
-level, check, corner         endpoints  under 30 ps   under 100 ps   all
-===========================  =========  ============  =============  ==========
-partition, setup, SS         8,651      -3.5 ps       -2.1 ps        +6.9 ps
-partition, setup, FF         8,651      none          none           +6.9 ps
-partition, hold, SS          8,650      -0.3 ps       +4.3 ps        +8.5 ps
-partition, hold, FF          8,650      +2.1 ps       +6.1 ps        +6.1 ps
-top, setup, SS               7,125      0.0 ps        +2.9 ps        +10.5 ps
-top, setup, FF               7,125      none          none           +6.4 ps
-top, hold, SS                7,119      -0.9 ps       +6.8 ps        +31.6 ps
-top, hold, FF                7,119      +5.9 ps       +11.6 ps       +16.9 ps
-===========================  =========  ============  =============  ==========
+==================================  =========  ============  =============  ==========
+level, mode, check, corner          endpoints  under 30 ps   under 100 ps   all
+==================================  =========  ============  =============  ==========
+partition, func, setup, SS          8,651      -3.5 ps       -2.1 ps        +6.9 ps
+partition, func, setup, FF          8,651      none          none           +6.9 ps
+partition, func, hold, SS           8,650      -0.3 ps       +4.3 ps        +8.5 ps
+partition, func, hold, FF           8,650      +2.1 ps       +6.1 ps        +6.1 ps
+partition, shift, setup, SS and FF  8,651      none          none           +6.9 ps
+partition, shift, hold, SS          8,650      -0.3 ps       +7.0 ps        +8.5 ps
+partition, shift, hold, FF          8,650      +5.2 ps       +6.1 ps        +6.1 ps
+top, func, setup, SS                7,125      0.0 ps        +2.9 ps        +10.5 ps
+top, func, setup, FF                7,125      none          none           +6.4 ps
+top, func, hold, SS                 7,119      -0.9 ps       +6.8 ps        +31.6 ps
+top, func, hold, FF                 7,119      +5.9 ps       +11.6 ps       +16.9 ps
+top, shift, setup, SS               7,123      none          none           +6.1 ps
+top, shift, setup, FF               7,123      none          none           +6.4 ps
+top, shift, hold, SS                7,117      -0.9 ps       +10.1 ps       +30.3 ps
+top, shift, hold, FF                7,117      +5.9 ps       +17.6 ps       +17.6 ps
+==================================  =========  ============  =============  ==========
 
 The guard band leaves 5.9 ps of setup and 5.2 ps of hold above the partition's release 1.1 figures, and 6.8 ps of
-hold above the top's. Near the guard band this timer read at most 2.1 ps more than the sign-off in the partition. In
-the top one endpoint read 5.9 ps more, the scan input of ``port_logic[2].u_hist_packer.write_data[12]`` at FF (27.4
-ps against 21.5 ps), and every other one at most 2.3 ps more. The difference grows with the slack, up to 31.6 ps on
-``u_port3/cfg_tx_level[6]`` hold at SS (514.8 ps against 483.2 ps), far from where a swap stops. The 15 ps guard band
-therefore covers every endpoint that a swap could bring near it, with 0.9 ps to spare at the top's worst. The
-comparison refuses a table with an endpoint that the layout lacks (``make eco-vt-guard-cases``, ``endpoint
+hold above the top's. In the func mode, which the swap judges, this timer read at most 2.1 ps more than the sign-off
+near the guard band in the partition. In the top one endpoint read 5.9 ps more in both modes, the scan input of
+``port_logic[2].u_hist_packer.write_data[12]`` at FF (27.4 ps against 21.5 ps), and every other one at most 2.3 ps
+more in the func mode. In the partition's shift mode the widest near the guard band, 5.2 ps, lies on paths from the
+input pins (``cfg_tx_level[19]`` to ``u_config.tx_level[19]``, 27.7 ps against 22.5 ps, and ``hist1_*`` to the
+second aligner), whose input delay follows a clock arrival that each timer finds for itself (README, Known limits)
+and whose cells keep their flavour. The difference grows with the slack, up to 31.6 ps on ``u_port3/cfg_tx_level[6]``
+hold at SS (514.8 ps against 483.2 ps), far from where a swap stops. The 15 ps guard band therefore covers every
+func endpoint that a swap could bring near it, with 0.9 ps to spare at the top's worst. The comparison refuses a table
+with an endpoint that the layout lacks (``make eco-vt-guard-cases``, ``endpoint
 u_clocks.u_reset_sync.first_stage$_DFF_P_/Z has no path in this timer``).
 
 Not checked and weak
@@ -349,6 +361,6 @@ Not checked and weak
 - The swap judges the func mode alone. The sign-off's shift setup moved by 0.04 to 0.1 ps and its shift hold as the
   func hold (table above), but no run of the swap script reads the shift constraints.
 - The guard band was derived from two endpoints of record, the worst setup and hold of each level, and measured at
-  every func endpoint only after the swap (run vg1). The shift mode's endpoints were not compared.
+  every endpoint of both modes only after the swap (run vg2).
 - The partition's port paths keep their flavour because only flat timing can judge them. A flat session of both levels
   could swap some of them.
