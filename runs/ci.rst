@@ -78,3 +78,6 @@ minutes; the two new checks took 41 s and 51 s alone.
 
 On a quiet machine CI passed from a clean clone of commit f0bf605, which records release 1.2, in 1,065 s (run ci14),
 with the same seven lines, so it keeps to the 20 minutes that it aims at.
+
+CI passed from a clean clone of commit 7ecf1ad in 835 s (run ci15), with the same seven lines, while the clean rebuild
+ms5 shared the machine. The commit that records ms5 and ci15 changes only the records in ``runs/`` and the README.

@@ -92,3 +92,36 @@ rebuilt ``final.def``, ``final.v`` and GDS of both release 1.0 levels, and the c
 ``final.v``, GDS, LEF and slow Liberty view and the top's merged GDS, are byte-identical to those of the working build
 that rl3 and rl4 judged. The release 1.0 ``final.def`` and ``final.v`` of both levels are also byte-identical to those
 of run ms2. The GDS files now carry no dates, so they are compared byte for byte too.
+
+Clean rebuild of release 1.2 (run ms5)
+--------------------------------------
+
+``make signoff REPORT_RUN=ms5 HANDOFF_RUN=ms5`` ran in a clean clone of commit 7ecf1ad, with an empty build folder,
+and finished after 6,670 s, while CI run ci15 used the same machine. It rebuilt release 1.0 from the RTL to GDS at both
+levels, the clamp ECO of release 1.1 and the flavour swap of release 1.2, ran the sign-off on all six configurations,
+the project's reports on the release 1.2 layouts with their bad cases, and the hand-off of release 1.2 with its bad
+cases::
+
+    SIGNOFF PASS aec_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF OPEN aec_top_vt (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+    flat timing func SS, aec_top with 4 partitions: worst setup 0.0 ps, worst hold 25.4 ps, between registers 0.0 and 25.4 ps, at ports 12.2 and 87.1 ps
+    flat timing func FF, aec_top with 4 partitions: worst setup 189.1 ps, worst hold 9.3 ps, between registers 189.1 and 9.3 ps, at ports 206.7 and 43.9 ps
+    flat timing shift SS, aec_top with 4 partitions: worst setup 97.6 ps, worst hold 20.4 ps, between registers 4191.1 and 20.4 ps, at ports 97.6 and 61.2 ps
+    flat timing shift FF, aec_top with 4 partitions: worst setup 505.6 ps, worst hold 9.3 ps, between registers 4419.1 and 9.3 ps, at ports 505.6 and 24.6 ps
+    view check: 20 pin groups within 5 ps
+    view check: 14 pin groups within 5 ps
+    chip check: 3 port groups at SS and FF within 5 ps
+    manifest: 35 files, release 1.2, run ms5, commit 7ecf1ad
+
+The one open item of aec_top_vt is its leakage goal (2.6115 mW at TT against 1.3243 mW), listed in
+``signoff/pending``; its frozen check passed 20 of 20 items and that of aec_port_vt 18 of 18. The clone stood beside
+the project's usual place, so every lock check ran and passed (3 of 3 items for release 1.0, 2 of 2 for the others),
+and every record check passed (20 and 22 items), so every recorded figure of the six configurations came back the
+same. Make exited with status 0: the project's reports and the hand-off passed with every bad case refused. The
+machine that held the working build was replaced before this run, so no byte comparison with that build was made; the
+equal record figures are the comparison. An earlier clean rebuild at commit 37fd42d finished with the same verdicts,
+but its logs went with that machine before they were recorded, and it is not counted here.

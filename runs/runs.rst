@@ -81,6 +81,8 @@ ci14      f0bf605     both         the whole CI from a clean clone  -          -
 vg1       c275370     both         swap timer against the sign-off  -          -           -       -             -      -
                                    at every func endpoint
 vg2       2931073     both         the same, func and shift modes   -          -           -       -             -      -
+ms5       7ecf1ad     both         make signoff, 1.0, ECO and swap  0          0           +9.1    -             0      75,437 um2
+ci15      7ecf1ad     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1 and the swap runs the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1

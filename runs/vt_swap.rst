@@ -306,7 +306,8 @@ chip-side constraints within 1.8 ps, and ``make handoff-cases`` refused every ba
 constraints without its multicycle pairs among them (``fail: SS s_axi_arready setup: view -157.2 ps, flat 842.9 ps,
 -1000.1 ps``). CI passed from a clean clone of commit ba5d807 (run ci12, ``runs/ci.rst``).
 
-No ``make signoff`` from a clean clone has rebuilt release 1.2 and run the six configurations yet.
+``make signoff`` from a clean clone of commit 7ecf1ad rebuilt release 1.2 and ran the six configurations (run ms5,
+``runs/release.rst``): five SIGNOFF PASS and aec_top_vt OPEN on its leakage goal alone, every record check passed.
 
 The guard band at every endpoint
 --------------------------------
