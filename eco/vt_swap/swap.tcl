@@ -316,6 +316,32 @@ proc report_flavours {label} {
   puts "flavours $label: slvt [dict get $counts SL], lvt [dict get $counts L], rvt [dict get $counts R]"
 }
 
+# master of every cell, to count the flavour changes
+proc masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc flavour {master} {
+  expr {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] ? $flavour : {}}
+}
+
+# cells whose flavour differs from the start, by change, taps and fill included
+proc report_flavour_changes {start} {
+  set counts {SL>L 0 SL>R 0 L>R 0 other 0}
+  foreach inst [$::block getInsts] {
+    set from [flavour [dict get $start [$inst getName]]]
+    set to [flavour [[$inst getMaster] getName]]
+    if {$from eq $to} continue
+    dict incr counts [expr {[dict exists $counts $from>$to] ? "$from>$to" : "other"}]
+  }
+  puts [format "flavours changed: slvt to lvt %d, slvt to rvt %d, lvt to rvt %d, other %d, total %d" \
+    {*}[dict values $counts] [tcl::mathop::+ {*}[dict values $counts]]]
+}
+
 # placement of every cell, to prove that nothing moved
 proc placement {} {
   set places {}
@@ -352,6 +378,7 @@ proc swap_flavours {setup_thresholds register_thresholds} {
   puts "endpoints under the guard band at the start: setup [dict size $::setup_floors], hold [dict size $::hold_floors]"
   set misses [electrical_misses]
   set places [placement]
+  set masters [masters]
   set ::swapped {}
   set ::kept {}
 
@@ -381,7 +408,9 @@ proc swap_flavours {setup_thresholds register_thresholds} {
   if {[placement] ne $places} {
     error "a cell moved or was added"
   }
-  puts "swapped: [dict size $::swapped] cells, [dict size $::kept] taken back for good"
+  # a cell swapped twice and taken back once keeps the middle flavour and leaves ::swapped
+  puts "swapped: [dict size $::swapped] cells whose last swap stands, [dict size $::kept] taken back in the second chance"
+  report_flavour_changes $masters
 }
 
 # the start's routed layout with its parasitics at each corner, and its worst setup and hold
