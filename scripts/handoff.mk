@@ -75,7 +75,15 @@ handoff:
 	$(MAKE) handoff-constraints
 	$(MAKE) handoff-views
 	$(MAKE) handoff-chip
+	$(if $(HANDOFF_SPARES),$(MAKE) handoff-spares)
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_WORK) $(RELEASE) $(HANDOFF_RUN) $(HANDOFF_COMMIT)
+
+# the spare map of each level, whose check fails where a register is further from a cluster than SPARE_DISTANCE
+handoff-spares:
+	tclsh scripts/spare_distance.tcl $(PORT) $(HANDOFF_PORT_DIR)/final.def $(SPARE_DISTANCE) \
+	  $(HANDOFF_DIR)/$(PORT).spare_map.rst $(VT_GDS_LEFS)
+	tclsh scripts/spare_distance.tcl $(TOP) $(HANDOFF_TOP_DIR)/final.def $(SPARE_DISTANCE) \
+	  $(HANDOFF_DIR)/$(TOP).spare_map.rst $(SPARE_TOP_GDS_LEFS)
 
 # the top's abstract and timing views from its routed layout, one corner a session, each partition as its own view of
 # the same corner
@@ -213,4 +221,4 @@ handoff-cases:
 	grep -m 2 -E '^fail: SS res_p\S+ setup' $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.log
 	grep -m 2 -E '^fail: SS s_axi_\S+ setup' $(HANDOFF_CASES)/$(TOP).chip_check_no_multicycle.log
 
-.PHONY: handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases
+.PHONY: handoff top-views handoff-parasitics handoff-constraints handoff-views handoff-chip handoff-cases handoff-spares

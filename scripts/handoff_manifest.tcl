@@ -17,6 +17,9 @@ set levels {aec_port "the partition" aec_top "the top"}
 dict for {level name} $levels {
   dict set contents $level.lef "abstract of $name"
   dict set contents $level.view_check.rst "timing views of $name against flat timing"
+  if {[package vcompare $release 1.3] >= 0} {
+    dict set contents $level.spare_map.rst "spare cell clusters of $name, with places and cells"
+  }
 }
 foreach view $views {
   dict for {level name} $levels {
