@@ -710,3 +710,99 @@ Each level has its own sign-off configuration with the same limits. Its frozen t
 layout of that level and keeps the ports, pins, pin order, outline, placement, clock tree and logic, and every routing
 and via layer of the level, so that no wire may change. Its goals allow no cell added, removed or moved and no net
 rerouted, and hold the leakage at half of release 1.1's and the total power at release 1.1's.
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the release 1.2 layouts of both levels, so that a fault found after the base masks are
+made can be fixed by a change of the metal and via masks alone. Its function, ports, pins, outline and every cell and
+wire of release 1.2 are unchanged. The spares stand in clusters in free sites, with their inputs tied and their outputs
+open, and a later release connects them by metal.
+
+Cluster
+~~~~~~~
+
+The fixes that this design is likely to need are a lost inversion, a missing qualifier on an enable or a valid, a
+wrong select, and a control bit that must be delayed by a cycle or held. A cluster holds the cells for these. All are
+LVT cells of the kit at the drive of the design's own logic.
+
+================  ===========  ========  =================================================================
+Cell              Partition    Top       Use
+================  ===========  ========  =================================================================
+``INVx1``         1            1         a lost inversion, a select's complement
+``INVx3``         1            -         an inversion on a long net
+``BUFx4``         1            1         a long net, or a new load on a loaded one
+``NAND2x1``       2            1         a qualifier (AND with the inverter), a NAND-NAND multiplexer
+``NOR2x1``        2            1         a qualifier on an active-low signal, an OR with the inverter
+``AOI22x1``       1            1         a 2:1 multiplexer with two inverters, an AND-OR qualifier
+``OAI21x1``       1            -         an OR-AND qualifier
+``XOR2x1``        1            1         an inversion under control, a compare of two bits
+``SDFHx1``        2            1         a bit delayed by a cycle, or held with the multiplexer around it
+``TIELOx1``       1 or more    1         ties the inputs of its part of the cluster
+================  ===========  ========  =================================================================
+
+One partition cluster builds a held register (a flop with the AOI22 multiplexer and both inverters in its feedback),
+a one-cycle delay of two bits, or two independent two-input qualifiers and a three-input one. ``SDFHx1`` is the
+design's own flop, so that a new register joins a scan chain like any other in a later revision. The top's smaller
+cluster builds one held or delayed bit, or one qualifier with an inversion. Its registers lie in narrow strips beside
+the banks and in the north band, so it has about as many clusters as the partition, of about half the size, for the same share of spares.
+
+Number and flavour
+~~~~~~~~~~~~~~~~~~
+
+Each level gets about 1% of its own standard cells, tie cells aside: 35 clusters of 12 (420 spares) for the partition's
+42,424 cells and 32 clusters of 7 (224) for the top's own 21,244.
+
+The spares are LVT, the design's main flavour. A spare that never switches costs only its leakage, which with its
+inputs tied low is 0.55 uW at TT for the partition's 420, 1.9% of its release 1.2 leakage, by the sign-off's table of
+instances. RVT spares would leak a tenth of that, but at SS a ``NAND2x1`` driving
+5.8 fF takes 53 ps in RVT against 43 ps in LVT, and the fix that needs a spare is usually on a path that has just been
+found to be wrong, with no time to spare for a slower gate.
+
+Placement and distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distance from a register to its nearest cluster is bounded by the delay that one spare gate and its wire may add
+at SS. A fix places the spare between a register's fan-in and its pin, so it adds a wire of up to twice the distance
+*d*, each half driven by an ``x1`` gate. At SS an LVT ``INVx1`` adds 5.09 ps per fF, and the signal wire has 0.173 fF
+and 32 ohm per um, so the wire adds 1.76 ps per um of *d* plus 0.0056 ps times *d* squared. A fix is allowed 60 ps,
+6% of the period, of which the spare gate itself takes 24 ps (``INVx1`` into 2.9 fF). The remaining 37 ps gives *d* =
+20 um, which applies at both levels because the top's own logic uses the same cells and wires.
+
+Cluster centres come from a k-centre search over the level's own registers: each new centre stands at the register
+furthest from those before it, and then each centre moves to the middle, in Manhattan distance, of the registers nearest
+to it. The centres therefore follow the registers and, at the top, fall into the north band and the strips beside each
+port's history packer and bank address logic. Before placement the largest distance is 14.9 um in the partition with
+35 centres and 18.9 um at the top with 30. Placement can move a cluster some microns off its centre, so once all are
+placed, a register that is left more than 18 um from the bounding box of its nearest cluster gets a cluster of its
+own, centred on it. The top needed two such clusters.
+
+The cells go into the free sites of the routed layout, in runs of fill cells that lie outside every placement blockage
+(at the top, the bank channels where the memories' pins escape and the gaps between partitions), more than 2 um from a
+macro and more than 2 um from the die's edge, where the pins are. A cluster's cells with M1 shapes alone take the
+nearest run within 6 um of the centre that holds them all and a tie cell, or else the nearest runs that hold them, each
+part with its own tie cell. ``SDFHx1`` and ``XOR2x1`` carry M2 shapes of their own, so each takes the nearest free
+sites where that M2 keeps 90 nm along the track and 36 nm across it from the signal wiring already there.
+
+Connection
+~~~~~~~~~~
+
+Every input of a spare, flop clocks included, is tied low through a tie cell of its own cluster. The flops are
+therefore off the clock tree and out of the scan chains, since the tree is frozen, and their outputs and those of the
+gates are left open. Instances are named ``spare_c<cluster>_<cell>`` and tie nets ``spare_c<cluster>_low<part>``, so
+that a fix and the frozen check find them by name. They are marked do-not-touch in the database.
+
+The router takes the tie nets alone, on M2 and M3 (with V1 and V2, and the M1 of the pins). Every other net is marked
+special while it routes, so that its wiring stands as a fixed obstacle, and is given back unchanged after it. The
+stage compares every other net's wiring before and after, shape by shape, and the router's rule check must then find
+no violation on the whole layout. Where a spare pin has no way in under the held wiring, or a tie wire fails to
+close beside it, the cell moves to the nearest free sites in another row and every tie net is routed again.
+
+The partition's views and GDS are rebuilt from its layout with spares, and its LEF abstract is unchanged. The top gets
+its spares against those views, and its own views and both GDS are rebuilt. Each level has its own sign-off
+configuration with the same limits. Its frozen table starts from the release 1.2 layout of that level and keeps the
+ports, pins, pin order, outline, placement, clock tree and logic, with only the spare and tie cells excepted, and V3 and
+every layer above it, which the tie nets do not use. Its goals allow no cell removed or moved and no net
+rerouted, exactly the spares and tie cells added (494 in the partition, 256 at the top), and hold leakage and power to
+release 1.2's levels. The sign-off's figure of rerouted nets also counts each new tie net, which had no wiring at the
+start, so the goal takes the tie nets, one for each tie cell, off it.
