@@ -33,11 +33,20 @@ proc sink_clock {pin} {
 # clock sinks: edge-triggered flops and memory clock pins
 # Divider flops and lockup latches keep rows of their own outside the skew groups. A divider is clocked at its
 # level's clock entry ahead of the tree, and a lockup latch sits where a chain changes tree, on the opposite edge.
+# Spare flops of release 1.3 have their clock pins tied low, off the tree, and are only counted.
 set arrivals {}
 set outside {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
   set name [get_full_name $cell]
+  if {[regexp {(^|/)spare_c\d+_} $name]} {
+    if {[get_property $pin clocks] ne {}} {
+      lappend failures "spare flop $name is clocked"
+    }
+    incr spares
+    continue
+  }
   set clock [sink_clock $pin]
   if {$clock eq ""} continue
   if {[string match *_divider* $name]
@@ -167,6 +176,7 @@ if {$level eq "aec_top"} {
   }
 }
 
+puts "spare flops off the tree: $spares"
 foreach failure $failures {
   lappend lines "fail $failure"
   puts "fail: $failure"

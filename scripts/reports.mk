@@ -52,7 +52,7 @@ insertion-report:
 	for corner in $(REPORT_CORNERS); do \
 	  LEVEL=$(REPORT_LEVEL) MODE=func CORNER=$$corner \
 	    $(call run_session,scripts/insertion.tcl,$(REPORT_DIR),insertion.$$corner) || status=1; \
-	  grep -E '^(reference|insertion|exchange|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
+	  grep -E '^(reference|insertion|exchange|spare|fail|Error)' $(REPORT_DIR)/insertion.$$corner.log; \
 	done; \
 	$(TABLE_ENV) tclsh scripts/report_tables.tcl insertion $(REPORT_DIR) || status=1; \
 	mkdir -p $(RECORD_DIR) && cp $(REPORT_DIR)/insertion.rst $(RECORD_DIR)/insertion.rst || status=1; \
