@@ -35,6 +35,25 @@ aec_port_eco,setup_slack_ns,0.009075
 aec_port_eco,synth_cells,38518
 aec_port_eco,timed_endpoints,17302
 aec_port_eco,wire_length_um,256483
+aec_port_spare,bench_cycles,3442
+aec_port_spare,bench_ec_latency_cycles,6
+aec_port_spare,bench_loop_latency_cycles,10
+aec_port_spare,bench_symbols_per_cycle,4
+aec_port_spare,bench_tx_latency_cycles,6
+aec_port_spare,cell_area_um2,6307.53
+aec_port_spare,core_area_um2,10125.5
+aec_port_spare,die_area_um2,10574.2
+aec_port_spare,excepted_endpoints,4
+aec_port_spare,exceptions,8
+aec_port_spare,hold_slack_ns,0.009862
+aec_port_spare,max_delays_ns,1
+aec_port_spare,period_ns,1
+aec_port_spare,power_mw,15.3576
+aec_port_spare,setup_slack_ns,0.009437
+aec_port_spare,start_nets_rerouted,0
+aec_port_spare,synth_cells,38518
+aec_port_spare,timed_endpoints,17302
+aec_port_spare,wire_length_um,256891
 aec_port_vt,bench_cycles,3442
 aec_port_vt,bench_ec_latency_cycles,6
 aec_port_vt,bench_loop_latency_cycles,10
@@ -93,6 +112,27 @@ aec_top_eco,setup_slack_ns,0
 aec_top_eco,synth_cells,6474
 aec_top_eco,timed_endpoints,14248
 aec_top_eco,wire_length_um,291787
+aec_top_spare,bench_cycles,3442
+aec_top_spare,bench_ec_latency_cycles,6
+aec_top_spare,bench_loop_latency_cycles,10
+aec_top_spare,bench_symbols_per_cycle,4
+aec_top_spare,bench_tx_latency_cycles,6
+aec_top_spare,cell_area_um2,2401.69
+aec_top_spare,code_latency_difference,0
+aec_top_spare,core_area_um2,73957.1
+aec_top_spare,die_area_um2,75436.6
+aec_top_spare,excepted_endpoints,120
+aec_top_spare,exceptions,10
+aec_top_spare,hold_slack_ns,0.009134
+aec_top_spare,max_delays_ns,1
+aec_top_spare,multicycles,3
+aec_top_spare,period_ns,1
+aec_top_spare,power_mw,220.834
+aec_top_spare,setup_slack_ns,0
+aec_top_spare,start_nets_rerouted,0
+aec_top_spare,synth_cells,6474
+aec_top_spare,timed_endpoints,14248
+aec_top_spare,wire_length_um,291974
 aec_top_vt,bench_cycles,3442
 aec_top_vt,bench_ec_latency_cycles,6
 aec_top_vt,bench_loop_latency_cycles,10
