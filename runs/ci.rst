@@ -81,3 +81,14 @@ with the same seven lines, so it keeps to the 20 minutes that it aims at.
 
 CI passed from a clean clone of commit 7ecf1ad in 835 s (run ci15), with the same seven lines, while the clean rebuild
 ms5 shared the machine. The commit that records ms5 and ci15 changes only the records in ``runs/`` and the README.
+CI then passed from a clean clone of that commit, 6b0deb4, in 1,012 s (run ci16), with the same seven lines.
+
+From commit e8669ce CI also runs the lock and design checks of both release 1.3 configurations. Their bench is release
+1.1's too, since they name the same design files and the same patched sources, so it is not run again.
+CI passed from a clean clone of commit ec78223, the release commit of 1.3, in 1,923 s (run ci17), with an eighth
+line::
+
+    ci: release 1.3 sign-off checks lock,design of aec_port and aec_top passed
+
+The clean rebuild ms6 and two sign-off runs of release 1.3 shared the machine during ci17, so it does not show
+whether CI keeps to 20 minutes; the two new design checks took 18 s and 58 s under that load.

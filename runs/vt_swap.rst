@@ -120,6 +120,14 @@ wrote a DEF equal byte for byte to that of vt6. Commit d1c0ca1 moved the reading
 cells and the finish, which both level scripts repeated, into ``swap.tcl``. Both levels' swaps run again from it wrote
 the DEF, netlist and SPEF of vt6 byte for byte, with the same round lines.
 
+Commit 78a07c6 has the script count the cells whose flavour changed, by change, as the frozen check does, beside the
+count of swaps that stood (which names the second pass's take-backs for what they are). Both levels' swaps run again
+from it at 8 threads (runs vc1 and vc2, 123 s and 31 s) wrote the release 1.2 DEF, netlist and SPEF byte for byte, and
+their new lines equal the counts taken from the start's and final layouts' component lists::
+
+    vc1  flavours changed: slvt to lvt 793, slvt to rvt 660, lvt to rvt 27417, other 0, total 28870
+    vc2  flavours changed: slvt to lvt 76, slvt to rvt 1737, lvt to rvt 8589, other 0, total 10402
+
 Swaps by kind, from the start's and the final layout's component lists:
 
 ================================  =========  ======
