@@ -125,3 +125,42 @@ same. Make exited with status 0: the project's reports and the hand-off passed w
 machine that held the working build was replaced before this run, so no byte comparison with that build was made; the
 equal record figures are the comparison. An earlier clean rebuild at commit 37fd42d finished with the same verdicts,
 but its logs went with that machine before they were recorded, and it is not counted here.
+
+Clean rebuild of release 1.3 (run ms6)
+--------------------------------------
+
+``make signoff REPORT_RUN=ms6 HANDOFF_RUN=ms6`` ran in a clean clone of commit ec78223, beside the project's usual
+place, with an empty build folder, and finished after 11,039 s, while CI run ci17 and sign-off runs of release 1.3
+shared the machine for part of it. It rebuilt release 1.0 from the RTL to GDS at both levels, the clamp ECO of release
+1.1, the flavour swap of release 1.2 and the spare cells of release 1.3, ran the sign-off on all eight configurations,
+the distance check with its cases, the project's reports on the release 1.3 layouts with their bad cases, and the
+hand-off of release 1.3 with its bad cases::
+
+    SIGNOFF PASS aec_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF OPEN aec_top_vt (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    spare distance aec_port: 4402 registers, 35 clusters, 420 spares, 74 ties, largest 12.04 um from u_lms.request_addr[0]$_DFF_P_ to cluster 12, figure 20 um
+    spare distance aec_top: 1912 registers, 32 clusters, 224 spares, 32 ties, largest 16.09 um from port_logic[2].u_hist_packer.write_data[38]$_DFF_P_ to cluster 17, figure 20 um
+    flat timing func SS, aec_top with 4 partitions: worst setup 0.0 ps, worst hold 25.4 ps, between registers 0.0 and 25.4 ps, at ports 12.2 and 87.1 ps
+    flat timing func FF, aec_top with 4 partitions: worst setup 189.1 ps, worst hold 9.3 ps, between registers 189.1 and 9.3 ps, at ports 206.7 and 43.9 ps
+    flat timing shift SS, aec_top with 4 partitions: worst setup 97.6 ps, worst hold 20.4 ps, between registers 4191.0 and 20.4 ps, at ports 97.6 and 61.2 ps
+    flat timing shift FF, aec_top with 4 partitions: worst setup 505.6 ps, worst hold 9.3 ps, between registers 4419.1 and 9.3 ps, at ports 505.6 and 24.6 ps
+    view check: 20 pin groups within 5 ps
+    view check: 14 pin groups within 5 ps
+    chip check: 3 port groups at SS and FF within 5 ps
+    manifest: 37 files, release 1.3, run ms6, commit ec78223
+
+The DEF, netlist and SPEF of both levels of releases 1.2 and 1.3, and the partition's Liberty views of release 1.3,
+equal those of the working build that the sign-offs sp2 and st1 judged, byte for byte.Every lock check ran and passed, and
+every record check passed (20 to 23 items), so every recorded figure of the eight configurations came back the same.
+The one open item of aec_top_vt is still its leakage goal, listed in ``signoff/pending``. The frozen checks passed 14
+of 14 items (aec_port_spare) and 16 of 16 (aec_top_spare), besides those of the earlier releases. Make exited with
+status 0: the distance check, its three cases, the project's reports on the release 1.3 layouts and the hand-off
+passed with every bad case refused. The insertion report counted 312 spare flops off the tree at each corner. The
+tables ``runs/cross_clock.rst``, ``runs/flat_timing.rst`` and ``runs/insertion.rst`` now hold run ms6; against release
+1.2 (vr1) they moved by 0.1 ps at most.

@@ -81,7 +81,11 @@ hold shift SS, TT, FF                +29.9, +16.5, +9.9    +29.9, +16.5, +9.9 ps
 drop VDD, VSS                        0.70%, 0.66%          0.70%, 0.66%
 ===================================  ====================  ==============================================
 
-The leakage rose by the spares' own leakage and the worst setup fell by 0.006 ps, within the release's 0.1 ps. The
+The leakage rose by the spares' and ties' own leakage, 0.5516 uW against release 1.2 in the same clean rebuild ms6,
+and the switching power by 0.85 uW, most likely through the tie wires' coupling to the nets beside them, which was
+not traced further. In ms6 every mode and
+corner's worst setup and hold stayed within 0.04 ps of release 1.2's (the largest move was setup in func at TT,
++103.99 to +104.03 ps), within the release's 0.1 ps. The
 frozen check compared the layout with the release 1.2 DEF and found no change in the ports, pins, pin order, outline,
 placement, clock tree or logic, with 70 spare flops excepted in the clock tree and logic, nor on any of the layers V3
 to M6: cells added 494, removed, moved and resized 0, nets rerouted 74, all of them new tie nets.
@@ -111,7 +115,9 @@ hold shift SS, TT, FF                +26.3, +15.7, +9.1    +26.3, +15.7, +9.1 ps
 drop VDD, VSS                        1.26%, 1.48%          1.26%, 1.48%
 ===================================  ====================  ==============================================
 
-The frozen check found no change in the ports, pins, pin order, outline, placement, clock tree or logic, with 32 spare
+In ms6 the leakage rose by 0.3077 uW, the spares' and ties' own, and every worst setup and hold stayed within 0.01 ps
+of release 1.2's. The frozen check found no change in the ports, pins, pin order, outline, placement, clock tree or
+logic, with 32 spare
 flops excepted, nor on any of the layers V3 to M7: cells added 256, removed, moved and resized 0, nets rerouted 32, all
 of them new tie nets. The top's leakage goal of release 1.2 stays open in ``signoff/pending`` under ``aec_top_vt``, and
 release 1.3 holds the top to release 1.2's figure with the spares' own leakage.
