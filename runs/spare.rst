@@ -129,7 +129,10 @@ Verdicts::
     sp2  SIGNOFF PASS aec_port_spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     sp3  SIGNOFF PASS aec_port_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
     st1  SIGNOFF PASS aec_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+    st2  SIGNOFF PASS aec_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
 
 sp1 held the sign-off's figure of rerouted nets at 0, as planned, and found 74: the figure counts each new tie net,
 which had no wiring at the start. The goal now takes the tie nets, one for each tie cell, off the figure and holds the
-rest at 0 (``start_nets_rerouted``). sp3 is ``signoff run --release`` on the partition.
+rest at 0 (``start_nets_rerouted``). sp3 and st2 are ``signoff run --release`` on both levels. Two earlier starts of
+st2 ran beside other sign-offs and were stopped by the kernel for lack of memory before their end, and no figure is
+taken from them. st2 then ran beside the end of ms6 and CI run ci18 and passed.
