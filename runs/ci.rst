@@ -92,3 +92,6 @@ line::
 
 The clean rebuild ms6 and two sign-off runs of release 1.3 shared the machine during ci17, so it does not show
 whether CI keeps to 20 minutes; the two new design checks took 18 s and 58 s under that load.
+
+CI passed from a clean clone of commit 7adc2ff, which records ms6, in 1,031 s (run ci18), with the same eight lines,
+while the release run st2 shared the machine.

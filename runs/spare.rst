@@ -33,10 +33,10 @@ cluster 4 um off its centre (the distance check saw it). The stage now adds a cl
 layout rebuilt from it equals the one signed off byte for byte.
 
 Two ways of holding the other nets' wiring were tried. Special wiring drawn from each net's shapes made the router
-count every via twice (411,779 cut shorts), while marking the nets special with their own wiring left in place held it
-as fixed obstacles and gave a clean rule check. A first placement put ``SDFHx1`` and ``XOR2x1`` under existing M2,
-which their own M2 shapes touched (72 shorts and 36 spacing faults in the rule check), so those two cells now go where
-their M2 clears the signal wiring.
+see every via twice (411,779 violations, all but 131 of them cut shorts), while marking the nets special with their
+own wiring left in place held it as fixed obstacles and gave a clean rule check. A first placement put ``SDFHx1`` and
+``XOR2x1`` under existing M2, which their own M2 shapes touched (72 shorts and 39 spacing faults in the rule check),
+so those two cells now go where their M2 clears the signal wiring.
 
 The spare map of each level is written by ``make handoff`` (``aec_port.spare_map.rst``, ``aec_top.spare_map.rst``),
 and ``runs/aec_port_spares.png`` and ``runs/aec_top_spares.png`` show the clusters marked and numbered.
