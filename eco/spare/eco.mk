@@ -1,7 +1,7 @@
 # release 1.3, spare cell clusters on the release 1.2 layouts, every cell and wire of those kept
 PORT_SPARE_DIR := build/$(PORT)_spare
 TOP_SPARE_DIR := build/$(TOP)_spare
-SPARE_LIB := eco/spare/spare.tcl
+SPARE_LIB := eco/spare/spare.tcl eco/common.tcl
 SPARE_GREP := '^(centres|cluster|largest|moved|attempt|routed|spares|tie wiring|eco:)'
 
 # the partition, from release 1.2

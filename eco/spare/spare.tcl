@@ -1,18 +1,4 @@
-# the routed layout of the release before, with its parasitics and worst slack at each corner
-proc read_start {} {
-  read_db $::env(START_DB)
-  set ::block [ord::get_db_block]
-  set ::db [ord::get_db]
-  set ::dbu [$::block getDbUnitsPerMicron]
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(START_SPEF)
-  }
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  list [sta::worst_slack -max] [sta::worst_slack -min]
-}
+source [file dirname [info script]]/../common.tcl
 
 # centres of the level's own registers in microns, memories and partitions aside
 proc register_points {} {
@@ -318,7 +304,7 @@ proc create_spare {name master index_run x tie_net} {
   foreach term [$inst getITerms] {
     set mterm [$term getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
-    if {[$mterm getIoType] eq "INPUT" || [string match spare_c*_tie* $name]} {
+    if {[$mterm getIoType] eq "INPUT" || [is_tie_cell $name]} {
       $term connect $tie_net
     }
   }
@@ -401,7 +387,7 @@ proc place_cluster {index centre cells tie reach} {
     set half [expr {[llength $placed] / 4 * 2}]
     set order [concat [lrange $placed 0 [expr {$half - 1}]] [list tie$part $tie_master] [lrange $placed $half end]]
 
-    set tie_net [odb::dbNet_create $::block [format "spare_c%02d_low%d" $index $part]]
+    set tie_net [odb::dbNet_create $::block [tie_net_name $index $part]]
     lappend ::tie_nets $tie_net
     if {$part == 0} {
       set first_tie $tie_net
@@ -413,7 +399,7 @@ proc place_cluster {index centre cells tie reach} {
       if {$index_run < 0} {
         set index_run [lsearch -exact $::runs [list $y $x0 $x1 $orient]]
       }
-      create_spare [format "spare_c%02d_%s" $index $role] $master $index_run $x $tie_net
+      create_spare [spare_name $index $role] $master $index_run $x $tie_net
       incr x [$master getWidth]
     }
     lappend parts [format "%.3f %.3f %.3f" [expr {$start / double($::dbu)}] [expr {$y / double($::dbu)}] \
@@ -423,7 +409,7 @@ proc place_cluster {index centre cells tie reach} {
 
   foreach {role master} $own_m2 {
     lassign [nearest_sites $master $cx $cy] index_run x
-    set inst [create_spare [format "spare_c%02d_%s" $index $role] $master $index_run $x $first_tie]
+    set inst [create_spare [spare_name $index $role] $master $index_run $x $first_tie]
     lassign [$inst getLocation] ix iy
     lappend parts [format "%.3f %.3f %.3f" [expr {$ix / double($::dbu)}] [expr {$iy / double($::dbu)}] \
       [expr {[$master getWidth] / double($::dbu)}]]
@@ -436,7 +422,7 @@ proc place_cluster {index centre cells tie reach} {
 proc furthest_register {points} {
   set boxes {}
   foreach inst $::spares {
-    regexp {^spare_c(\d+)_} [$inst getName] -> cluster
+    regexp $::spare_regexp [$inst getName] -> cluster
     set box [$inst getBBox]
     set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[dict exists $boxes $cluster]} {
@@ -501,61 +487,6 @@ proc move_spare {inst} {
   puts [format "moved %s to %.3f %.3f" [$inst getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-# every wire of every other net as it stands, layer and box, to be compared after routing
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes {}
-  set iterator [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
-    } else {
-      set box [$shape getBox]
-      lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $shapes
-}
-
-# The router takes the tie nets alone. Every other net is marked special while it runs, so that its wiring stands as a
-# fixed obstacle, because the router otherwise moves sound wires of other nets to make way.
-proc hold_wiring {} {
-  set held {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || $net in $::tie_nets} continue
-    set shapes [wire_shapes $net]
-    if {$shapes eq {}} continue
-    dict set held [$net getName] $shapes
-    $net setSpecial
-  }
-  return $held
-}
-
-proc release_wiring {held} {
-  foreach name [dict keys $held] {
-    [$::block findNet $name] clearSpecial
-  }
-  set changed 0
-  dict for {name shapes} $held {
-    if {[wire_shapes [$::block findNet $name]] ne $shapes} {
-      puts "net $name changed"
-      incr changed
-    }
-  }
-  if {$changed > 0} {
-    error "$changed held nets changed in routing"
-  }
-}
-
 # spare cells at the places of rule violations in a report of the router
 proc cells_at_violations {report} {
   set channel [open $report]
@@ -566,7 +497,7 @@ proc cells_at_violations {report} {
       {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     set found 0
     foreach source $sources {
-      if {[regexp {^inst:(spare_c\S+)} $source -> name]} {
+      if {[regexp "^inst:($::spare_prefix\\S+)" $source -> name]} {
         lappend names $name
         set found 1
       }
@@ -574,14 +505,14 @@ proc cells_at_violations {report} {
     if {$found} continue
     # a tie net's wire: the spare cell of that net nearest to the place
     foreach source $sources {
-      if {![regexp {^net:(spare_c\S+)} $source -> net_name]} continue
+      if {![regexp "^net:($::spare_prefix\\S+)" $source -> net_name]} continue
       set x [expr {($x0 + $x1) / 2 * $::dbu}]
       set y [expr {($y0 + $y1) / 2 * $::dbu}]
       set best {}
       set best_distance {}
       foreach term [[$::block findNet $net_name] getITerms] {
         set inst [$term getInst]
-        if {[string match *_tie* [$inst getName]]} continue
+        if {[is_tie_cell [$inst getName]]} continue
         set box [$inst getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
         if {$best_distance eq {} || $distance < $best_distance} {
@@ -609,7 +540,7 @@ proc route_ties {layers report} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set held [hold_wiring]
+    set held [hold_wiring $::tie_nets]
     global_route -congestion_report_file $::build_dir/spare.congestion.rpt
     set failed [catch {tee -variable output "route_detailed $report"} message]
     release_wiring $held
@@ -680,34 +611,17 @@ proc finish_spares {start fillers args} {
   set counts {}
   set clusters {}
   foreach inst $::spares {
-    if {[string match spare_c*_tie* [$inst getName]]} continue
+    if {[is_tie_cell [$inst getName]]} continue
     dict incr counts [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
-    dict set clusters [regsub {^(spare_c\d+)_.*} [$inst getName] {\1}] 1
+    regexp $::spare_regexp [$inst getName] -> cluster
+    dict set clusters $cluster 1
   }
   puts "spares: [tcl::mathop::+ {*}[dict values $counts]] cells in [dict size $clusters] clusters,\
     [llength $::tie_nets] tie cells, $counts"
   puts "tie wiring layers: [tie_layers]"
 
-  save_stage final
-  write_verilog $::build_dir/final.v
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/final.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::build_dir/final.spef
-  }
-  report_stage final
-  report_worst_slack -min -digits 3
-  foreach report $args {
-    $report
-  }
-  report_vt_share
+  write_results {*}$args
 
   # the spares may not move the level's worst slack by more than 0.1 ps (the timer's unit)
-  foreach delay {max min} start_slack $start {
-    set slack [sta::worst_slack -$delay]
-    puts [format "eco: worst %s slack %.3f, start %.3f" $delay $slack $start_slack]
-    if {abs($slack - $start_slack) > 0.1} {
-      error "the spares moved timing ($delay slack $slack, start $start_slack)"
-    }
-  }
+  compare_slack $start "the spares moved timing" 0.1 0.1
 }

@@ -3,7 +3,7 @@ source flow/aec_port/setup.tcl
 source [file dirname [info script]]/swap.tcl
 
 # release 1.1 partition, routed and signed off
-set start [read_start]
+set start [read_swap_start]
 
 # cells on paths from and to the pins stay as they are
 # The top's flat timing of release 1.1 left 12.6 ps on them, less than the budgets' split shows here, so only flat

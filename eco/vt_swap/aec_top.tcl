@@ -8,7 +8,7 @@ foreach name $::env(CORNERS) {
 }
 
 # release 1.0 top, routed and signed off, which release 1.1 keeps
-set start [read_start]
+set start [read_swap_start]
 
 # cells on paths into and out of the partitions, and from and to the pins, stay as they are
 # The top sees paths into the partitions through their views, whose rst_n arc is about 310 ps early, and flat timing of

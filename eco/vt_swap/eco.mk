@@ -1,7 +1,7 @@
 # release 1.2, leakage recovery by a flavour swap on the release 1.1 layouts, placement and wires unchanged
 PORT_VT_DIR := build/$(PORT)_vt
 TOP_VT_DIR := build/$(TOP)_vt
-VT_SWAP := eco/vt_swap/swap.tcl
+VT_SWAP := eco/vt_swap/swap.tcl eco/common.tcl
 
 # every session that reads a swapped layout knows all three flavours
 ALL_FLAVOURS := LVT SLVT RVT

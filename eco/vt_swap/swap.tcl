@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../common.tcl
+
 # the next flavour up, by master name
 set slower {SL L L R}
 proc twin {master} {
@@ -413,25 +415,9 @@ proc swap_flavours {setup_thresholds register_thresholds} {
   report_flavour_changes $masters
 }
 
-# the start's routed layout with its parasitics at each corner, and its worst setup and hold
-# The layout's own libraries replace those read before it, so the slower flavour's LEF is read again.
-proc read_start {} {
-  read_db $::env(START_DB)
-  set ::block [ord::get_db_block]
-  set ::db [ord::get_db]
-  foreach lef $::cell_lefs {
-    if {[$::db findLib [file rootname [file tail $lef]]] eq "NULL"} {
-      read_lef -library $lef
-    }
-  }
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(START_SPEF)
-  }
-  set start [list [sta::worst_slack -max] [sta::worst_slack -min]]
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+# the start with its flavour counts and power
+proc read_swap_start {} {
+  set start [read_start]
   report_flavours before
   report_power -corner slow
   return $start
@@ -456,26 +442,6 @@ proc finish_swap {start args} {
 
   connect_supplies
   check_placement -verbose
-  save_stage final
-  write_verilog $::build_dir/final.v
-
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/final.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::build_dir/final.spef
-  }
-  report_stage final
-  report_worst_slack -min -digits 3
-  foreach report $args {
-    $report
-  }
-  report_vt_share
-
-  foreach delay {max min} start_slack $start {
-    set slack [sta::worst_slack -$delay]
-    puts [format "eco: worst %s slack %.3f, start %.3f" $delay $slack $start_slack]
-    if {$slack < $start_slack - 1e-3} {
-      error "the swap lost timing ($delay slack $slack, start $start_slack)"
-    }
-  }
+  write_results {*}$args
+  compare_slack $start "the swap lost timing" 1e-3 {}
 }
