@@ -95,3 +95,7 @@ whether CI keeps to 20 minutes; the two new design checks took 18 s and 58 s und
 
 CI passed from a clean clone of commit 7adc2ff, which records ms6, in 1,031 s (run ci18), with the same eight lines,
 while the release run st2 shared the machine.
+
+CI passed from a clean clone of commit 26298e4, which records ci18, in 1,013 s (run ci19), and from a clean clone of
+commit c9c0322, the last commit of release 1.3, in 1,051 s (run ci20), each with an empty home folder and the same
+eight lines.

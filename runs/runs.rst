@@ -98,6 +98,8 @@ st2       caaac1c     aec_top      spare release run: PASS          0          0
 ms6       ec78223     both         make signoff, 1.0 to 1.3         0          0           +9.1    -             0      75,437 um2
 ci17      ec78223     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci18      7adc2ff     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci19      26298e4     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci20      c9c0322     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1 and the swap runs the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1
@@ -121,7 +123,7 @@ Records:
 - ``ec_clamp.rst``: e1, se1 and se2, the ECO of release 1.1, and the failed attempts sf1 to sf4
 - ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1, vh2, rl5, rl6, vg1 and vg2, release 1.2; ``ci.rst``: ci12 and ci14
 - ``vt_swap.rst``: vc1 and vc2, the swap's count by change; ``spare.rst``: ss1, ss2, sp1 to sp3, st1, st2, sps1 and sps2, release 1.3; ``release.rst``: ms6; ``ci.rst``:
-  ci16 to ci18
+  ci16 to ci20
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 
