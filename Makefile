@@ -215,6 +215,7 @@ include scripts/reports.mk
 include eco/ec_clamp/eco.mk
 include eco/vt_swap/eco.mk
 include eco/spare/eco.mk
+include eco/spare/cases.mk
 
 # the hand-off carries release 1.3, the spare cells on both levels of release 1.2
 RELEASE := 1.3

@@ -30,21 +30,54 @@ proc sink_clock {pin} {
   lindex $pin_clocks 0
 }
 
+# a pin held at a constant, by the timer's logic values or by a tie cell on its net
+proc is_tied {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set port [get_property $driver liberty_port]
+    if {$port ne "" && $port ne "NULL" && [sta::LibertyPort_function $port] in {0 1}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc other_inputs_tied {cell clock_pin} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] ne [get_full_name $clock_pin] && ![is_tied $pin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # clock sinks: edge-triggered flops and memory clock pins
 # Divider flops and lockup latches keep rows of their own outside the skew groups. A divider is clocked at its
 # level's clock entry ahead of the tree, and a lockup latch sits where a chain changes tree, on the opposite edge.
-# Spare flops of release 1.3 have their clock pins tied low, off the tree, and are only counted.
+# A spare flop has its clock pin tied off the tree, with every other input tied as well, and is only counted. A flop
+# whose other inputs are all tied but whose clock pin is live is a spare on the tree and fails. A flop with a tied
+# clock pin and live inputs goes on as a sink, which fails for want of a clock.
 set arrivals {}
 set outside {}
 set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
   set name [get_full_name $cell]
-  if {[regexp {(^|/)spare_c\d+_} $name]} {
-    if {[get_property $pin clocks] ne {}} {
-      lappend failures "spare flop $name is clocked"
+  if {[other_inputs_tied $cell $pin]} {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {[is_tied $pin] && $clocks eq {}} {
+      incr spares
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      lappend failures [format "spare flop %s has its clock pin on net %s, not tied (clocks: %s)" $name \
+        [expr {$net eq "" ? "none" : [get_full_name $net]}] [expr {$clocks eq {} ? "none" : $clocks}]]
     }
-    incr spares
     continue
   }
   set clock [sink_clock $pin]

@@ -117,6 +117,11 @@ reset-xcheck: $(SIM_DIR)/cells.v
 	@echo "reset-xcheck: $(PORT) netlist and $(if $(filter $(TOP),$(REPORT_LEVEL)),$(TOP) netlist,$(TOP) rtl around the $(PORT) netlist) pass"
 
 # each report refuses its bad input
+# The spare flop case copies the release 1.3 partition with one spare flop on a clock net, whatever layout the other
+# cases read.
+INSERTION_CASE_DIR := build/insertion_cases/spare_clocked
+INSERTION_SPARE_DIR := build/$(PORT)_spare
+
 report-cases: $(SIM_DIR)/cells.v
 	mkdir -p $(CASE_DIR)
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/flat_timing_tight.sdc \
@@ -134,6 +139,16 @@ report-cases: $(SIM_DIR)/cells.v
 	! LEVEL=$(PORT) MODE=func CORNER=SS SDC=tests/cases/insertion_late.sdc \
 	  $(call run_session,scripts/insertion.tcl,$(CASE_DIR),insertion)
 	grep -E '^fail' $(CASE_DIR)/insertion.log
+	test -s $(INSERTION_SPARE_DIR)/final.odb && test -s $(INSERTION_SPARE_DIR)/final.spef
+	rm -rf $(INSERTION_CASE_DIR) && mkdir -p $(INSERTION_CASE_DIR)
+	DATABASE=$(INSERTION_SPARE_DIR)/final.odb $(call run_session,tests/cases/insertion_spare_clocked.tcl,$(INSERTION_CASE_DIR),case) \
+	  || { tail -5 $(INSERTION_CASE_DIR)/case.log; exit 1; }
+	cp $(INSERTION_SPARE_DIR)/final.spef $(INSERTION_CASE_DIR)/final.spef
+	! LEVEL=$(PORT) MODE=func CORNER=SS FLAVOURS="$(ALL_FLAVOURS)" PORT_DIR=$(INSERTION_CASE_DIR) TOP_DIR=$(TOP_DIR) \
+	  BUILD_DIR=$(INSERTION_CASE_DIR) THREADS=$(REPORT_THREADS) timeout $(REPORT_TIMEOUT) \
+	  $(PNR) -threads $(REPORT_THREADS) -no_splash -exit scripts/insertion.tcl > $(INSERTION_CASE_DIR)/insertion.log 2>&1
+	grep -E '^fail: spare flop spare_c00_flop_0 has its clock pin on net [^ ]+, not tied \(clocks: clk_[a-z]+\)' \
+	  $(INSERTION_CASE_DIR)/insertion.log
 	! LEVEL=$(PORT) PORT_DEF=tests/cases/vt_slvt.def $(call run_session,scripts/vt_report.tcl,$(CASE_DIR),vt)
 	grep -E '^fail' $(CASE_DIR)/vt.log
 	! PORT_DEF=tests/cases/utilization_sparse.def $(call run_session,scripts/utilization_report.tcl,$(CASE_DIR),utilization)
