@@ -78,12 +78,18 @@ handoff:
 	$(if $(HANDOFF_SPARES),$(MAKE) handoff-spares)
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_WORK) $(RELEASE) $(HANDOFF_RUN) $(HANDOFF_COMMIT)
 
-# the spare map of each level, whose check fails where a register is further from a cluster than SPARE_DISTANCE
+# the spare map of each level
+# A map whose kinds miss SPARE_DISTANCE is still handed off, with the miss in its table, because the distance is
+# judged by spare-distance and its misses are listed as pending. Any other failure stops the hand-off.
+spare_map = tclsh scripts/spare_distance.tcl $(1) $(2) $(SPARE_DISTANCE) $(HANDOFF_DIR)/$(1).spare_map.rst $(3) \
+  > $(HANDOFF_WORK)/$(1).spare_map.log 2>&1 \
+  || { grep -E '^fail: ' $(HANDOFF_WORK)/$(1).spare_map.log && test -s $(HANDOFF_DIR)/$(1).spare_map.rst; } \
+  || { cat $(HANDOFF_WORK)/$(1).spare_map.log; exit 1; }
+
 handoff-spares:
-	tclsh scripts/spare_distance.tcl $(PORT) $(HANDOFF_PORT_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(HANDOFF_DIR)/$(PORT).spare_map.rst $(VT_GDS_LEFS)
-	tclsh scripts/spare_distance.tcl $(TOP) $(HANDOFF_TOP_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(HANDOFF_DIR)/$(TOP).spare_map.rst $(SPARE_TOP_GDS_LEFS)
+	$(call spare_map,$(PORT),$(HANDOFF_PORT_DIR)/final.def,$(VT_GDS_LEFS))
+	$(call spare_map,$(TOP),$(HANDOFF_TOP_DIR)/final.def,$(SPARE_TOP_GDS_LEFS))
+	grep -h '^spare distance' $(HANDOFF_WORK)/$(PORT).spare_map.log $(HANDOFF_WORK)/$(TOP).spare_map.log
 
 # the top's abstract and timing views from its routed layout, one corner a session, each partition as its own view of
 # the same corner

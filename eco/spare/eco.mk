@@ -78,21 +78,25 @@ reports-spare:
 
 .PHONY: reports-spare
 
-# every register of both levels within SPARE_DISTANCE um of a spare cluster, with the spare map of each level
+# every register of both levels within SPARE_DISTANCE um of a spare of each kind, with the spare map of each level
 SPARE_DISTANCE := 20
 
-spare-distance: $(PORT_SPARE_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(PORT_SPARE_DIR)/$(PORT).lef \
-  scripts/spare_distance.tcl
-	tclsh scripts/spare_distance.tcl $(PORT) $(PORT_SPARE_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(PORT_SPARE_DIR)/spare_distance.rst $(VT_GDS_LEFS)
+# A later release that keeps the spare cells names its partition's folder in SPARE_MAP_PORT_DIR.
+SPARE_MAP_PORT_DIR ?= $(PORT_SPARE_DIR)
+
+spare-distance: $(SPARE_MAP_PORT_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(PORT_SPARE_DIR)/$(PORT).lef \
+  scripts/spare_distance.tcl eco/common.tcl
+	tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_MAP_PORT_DIR)/final.def $(SPARE_DISTANCE) \
+	  $(SPARE_MAP_PORT_DIR)/spare_distance.rst $(VT_GDS_LEFS)
 	tclsh scripts/spare_distance.tcl $(TOP) $(TOP_SPARE_DIR)/final.def $(SPARE_DISTANCE) \
 	  $(TOP_SPARE_DIR)/spare_distance.rst $(SPARE_TOP_GDS_LEFS)
 
-# the partition with its busiest cluster taken out, with a figure below its largest distance, and without spares
+# the partition with its busiest cluster taken out, with only that cluster's INVx1 taken out, with a figure below its
+# largest distance, and without spares
 SPARE_CASE_DIR := build/spare_cases
 SPARE_CASE_DISTANCE := 5
 
-spare-distance-cases: $(PORT_SPARE_DIR)/final.def $(PORT_VT_DIR)/final.def scripts/spare_distance.tcl \
+spare-distance-cases: $(PORT_SPARE_DIR)/final.def $(PORT_VT_DIR)/final.def scripts/spare_distance.tcl eco/common.tcl \
   tests/cases/spare_distance_cluster_removed.tcl
 	rm -rf $(SPARE_CASE_DIR)
 	mkdir -p $(SPARE_CASE_DIR)
@@ -102,11 +106,18 @@ spare-distance-cases: $(PORT_SPARE_DIR)/final.def $(PORT_VT_DIR)/final.def scrip
 	  $(SPARE_CASE_DIR)/$(PORT).spare_distance.rst $(SPARE_CASE_DIR)/cluster_removed.def
 	! tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_CASE_DIR)/cluster_removed.def $(SPARE_DISTANCE) \
 	  $(SPARE_CASE_DIR)/cluster_removed.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/cluster_removed.log 2>&1
-	grep -E '^fail: [0-9]+ registers of $(PORT) beyond $(SPARE_DISTANCE) um of a spare cluster' \
+	grep -E '^fail: [0-9]+ registers of $(PORT) beyond $(SPARE_DISTANCE) um of a spare [A-Za-z0-9]+,' \
 	  $(SPARE_CASE_DIR)/cluster_removed.log
+	tclsh tests/cases/spare_distance_cluster_removed.tcl $(PORT_SPARE_DIR)/final.def \
+	  $(SPARE_CASE_DIR)/$(PORT).spare_distance.rst $(SPARE_CASE_DIR)/inverter_removed.def inv1
+	! tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_CASE_DIR)/inverter_removed.def $(SPARE_DISTANCE) \
+	  $(SPARE_CASE_DIR)/inverter_removed.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/inverter_removed.log 2>&1
+	grep -E '^fail: [0-9]+ registers of $(PORT) beyond $(SPARE_DISTANCE) um of a spare INVx1,' \
+	  $(SPARE_CASE_DIR)/inverter_removed.log
+	test $$(grep -c '^fail:' $(SPARE_CASE_DIR)/inverter_removed.log) -eq 1
 	! tclsh scripts/spare_distance.tcl $(PORT) $(PORT_SPARE_DIR)/final.def $(SPARE_CASE_DISTANCE) \
 	  $(SPARE_CASE_DIR)/tight.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/tight.log 2>&1
-	grep -E '^fail: [0-9]+ registers of $(PORT) beyond $(SPARE_CASE_DISTANCE) um of a spare cluster' \
+	grep -E '^fail: [0-9]+ registers of $(PORT) beyond $(SPARE_CASE_DISTANCE) um of a spare [A-Za-z0-9]+,' \
 	  $(SPARE_CASE_DIR)/tight.log
 	! tclsh scripts/spare_distance.tcl $(PORT) $(PORT_VT_DIR)/final.def $(SPARE_DISTANCE) \
 	  $(SPARE_CASE_DIR)/no_spares.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/no_spares.log 2>&1

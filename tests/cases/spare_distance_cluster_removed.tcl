@@ -1,4 +1,8 @@
-lassign $argv source spare_map target
+lassign $argv source spare_map target role
+if {$role eq {}} {
+  set role *
+}
+source [file join [file dirname [info script]] .. .. eco common.tcl]
 
 # the cluster that most registers are nearest to, from the spare map of the source
 set handle [open $spare_map]
@@ -15,9 +19,9 @@ if {$cluster eq {}} {
   error "no cluster rows in $spare_map"
 }
 
-# copy of the layout without the cluster's components, in a proc to keep a million lines quick
+# copy of the layout without the cluster's cells of the role, in a proc to keep a million lines quick
 # Nets keep their pins on the removed cells, which the distance check never reads.
-proc copy_without {source target cluster} {
+proc copy_without {source target cluster role} {
   set input [open $source]
   set output [open $target w]
   set section {}
@@ -40,7 +44,7 @@ proc copy_without {source target cluster} {
       set inside 0
       continue
     }
-    if {[string match "- spare_c${cluster}_*" [string trim $line]]} {
+    if {[string match "- $::spare_prefix${cluster}_$role *" [string trim $line]]} {
       incr removed
       set skipping 1
     }
@@ -56,8 +60,8 @@ proc copy_without {source target cluster} {
   return $removed
 }
 
-set removed [copy_without $source $target $cluster]
+set removed [copy_without $source $target $cluster $role]
 if {!$removed} {
-  error "no component of cluster $cluster in $source"
+  error "no component $spare_prefix${cluster}_$role in $source"
 }
-puts "removed cluster $cluster, $removed cells, nearest to $most registers"
+puts "removed $removed cells $spare_prefix${cluster}_$role of cluster $cluster, nearest to $most registers"
