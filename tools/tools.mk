@@ -92,3 +92,7 @@ tool-versions:
 	@$(EQCHECK) --version
 
 .PHONY: tools-present tool-versions
+
+# one run of the testbench in the four-state simulator, its status returned unjudged, for runs that must fail
+# $(call simulate_run,file lists,other files,top,run,log)
+simulate_run = $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed 1 $$(echo $(4) | tr ',' ' ') > $(5) 2>&1
