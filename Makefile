@@ -114,13 +114,15 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 
 # the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
 # the partition's flow through global placement with its equivalence and floorplan checks, the early constraint
-# checks of both levels, the function checks of the release 1.1 configurations on the patched sources, and the lock and
-# design checks of the release 1.2 and 1.3 configurations
+# checks of both levels, the function checks of the release 1.1 configurations on the patched sources, the lock and
+# design checks of the release 1.2 and 1.3 configurations, and the function checks of the release 1.4 configurations on
+# their patched sources
 CI_CHECKS := lock,design,bench,mutants,coverage
 ECO_CI_CHECKS := lock,design,bench
 # The release 1.2 and 1.3 configurations name the release 1.1 designs, whose bench runs above.
 VT_CI_CHECKS := lock,design
 SPARE_CI_CHECKS := lock,design
+IDLE_CI_CHECKS := lock,design,bench
 
 ci: tools-present
 	signoff run signoff/$(PORT).toml --only $(CI_CHECKS) --out build/ci/$(PORT)_function
@@ -144,6 +146,10 @@ ci: tools-present
 	signoff run signoff/$(PORT)_spare.toml --only $(SPARE_CI_CHECKS) --out build/ci/$(PORT)_spare_function
 	signoff run signoff/$(TOP)_spare.toml --only $(SPARE_CI_CHECKS) --out build/ci/$(TOP)_spare_function
 	@echo "ci: release 1.3 sign-off checks $(SPARE_CI_CHECKS) of $(PORT) and $(TOP) passed"
+	$(MAKE) idle-sources
+	signoff run signoff/$(PORT)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(PORT)_idle_function
+	signoff run signoff/$(TOP)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(TOP)_idle_function
+	@echo "ci: release 1.4 sign-off checks $(IDLE_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -215,12 +221,15 @@ include scripts/reports.mk
 include eco/ec_clamp/eco.mk
 include eco/vt_swap/eco.mk
 include eco/spare/eco.mk
+include eco/tx_idle/eco.mk
 include eco/spare/cases.mk
 
-# the hand-off carries release 1.3, the spare cells on both levels of release 1.2
-RELEASE := 1.3
-HANDOFF_PORT_DIR := $(PORT_SPARE_DIR)
+# the hand-off carries release 1.4, the idle transmit code made with the spares of release 1.3, whose top layout it
+# keeps
+RELEASE := 1.4
+HANDOFF_PORT_DIR := $(PORT_IDLE_DIR)
 HANDOFF_TOP_DIR := $(TOP_SPARE_DIR)
+HANDOFF_TOP_GDS := $(TOP_IDLE_DIR)/final.gds
 HANDOFF_SPARES := yes
 HANDOFF_FLAVOURS := $(ALL_FLAVOURS)
 include scripts/handoff.mk
@@ -237,13 +246,13 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 	$(call picture,$(TOP_DIR)/final.def,$(PICTURE_DIR)/$(TOP)_cells.png,0.25,$(PORT_DIR)/$(PORT).lef,1)
 	rm -f $(PICTURE_DIR)/*.png.log
 
-# every level from the sources to GDS, release 1.0, the clamp ECO of release 1.1, the flavour swap of release 1.2 and
-# the spare cells of release 1.3, the sign-off command on all eight configurations, the project's own reports on the
-# current release's layouts, and its hand-off
+# every level from the sources to GDS, release 1.0, the clamp ECO of release 1.1, the flavour swap of release 1.2, the
+# spare cells of release 1.3 and the idle code of release 1.4, the sign-off command on all ten configurations, the
+# project's own reports on the current release's layouts, and its hand-off
 # Two sign-offs run side by side, and each top after its partition, whose report the top's levels check reads. Every
 # step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 SIGNOFF_PAIRS := $(PORT):port_full,$(PORT)_eco:port_eco $(PORT)_vt:port_vt,$(PORT)_spare:port_spare \
-  $(TOP):top_full,$(TOP)_eco:top_eco $(TOP)_vt:top_vt,$(TOP)_spare:top_spare
+  $(PORT)_idle:port_idle,$(TOP):top_full $(TOP)_eco:top_eco,$(TOP)_vt:top_vt $(TOP)_spare:top_spare,$(TOP)_idle:top_idle
 
 signoff:
 	$(MAKE) gds-port abstract-port
@@ -254,6 +263,8 @@ signoff:
 	$(MAKE) eco-vt-top
 	$(MAKE) eco-spare-port eco-spare-views
 	$(MAKE) eco-spare-top
+	$(MAKE) eco-idle-port eco-idle-views
+	$(MAKE) eco-idle-top
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 	  first=$${pair%%,*}; second=$${pair#*,}; \
@@ -263,8 +274,9 @@ signoff:
 	  wait $$! || status=1; \
 	  tail -n 1 build/signoff_$${first#*:}.log build/signoff_$${second#*:}.log; \
 	done; \
-	$(MAKE) spare-distance spare-distance-cases || status=1; \
-	$(MAKE) -k reports report-cases $(SPARE_REPORT_VARS) || status=1; \
+	$(MAKE) spare-distance spare-distance-cases SPARE_MAP_PORT_DIR=$(PORT_IDLE_DIR) || status=1; \
+	$(MAKE) eco-spare-cases eco-idle-cases spare-distance-used-cases idle-bench idle-bench-cases changed-slack || status=1; \
+	$(MAKE) -k reports report-cases $(IDLE_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-cases || status=1; \
 	exit $$status

@@ -99,8 +99,10 @@ the partition holds them in cycle ``e + 3``. A register write at half edge ``H``
 Release 1.0 clamped at -128, which left a replica that saturated at both ends with half a step of DC offset in the
 hybrid.
 
-While the port's datapath is in reset both code buses are 0. After it leaves reset, codes stay 0 until the codes of the
-first symbols sampled out of reset appear five edges later.
+While the port's datapath is in reset every lane of ``tx_code`` is 512, the transmit DAC's mid-scale, and every lane
+of ``ec_code`` is 0. After it leaves reset, the codes stay at these values until the codes of the first symbols sampled
+out of reset appear five edges later. Releases 1.0 to 1.3 gave transmit code 0 there, the DAC's most negative level,
+which drove a full negative DC level onto the line.
 
 Residual port and adaptation
 ----------------------------

@@ -806,3 +806,85 @@ every layer above it, which the tie nets do not use. Its goals allow no cell rem
 rerouted, exactly the spares and tie cells added (494 in the partition, 256 at the top), and hold leakage and power to
 release 1.2's levels. The sign-off's figure of rerouted nets also counts each new tie net, which had no wiring at the
 start, so the goal takes the tie nets, one for each tie cell, off it.
+
+Release 1.4
+-----------
+
+Release 1.4 makes every lane of ``tx_code`` idle at 512, the transmit DAC's mid-scale, while a port's datapath is in
+reset and until the codes of the first symbols sampled out of reset appear (Interface, Symbol and code ports). Releases
+1.0 to 1.3 gave code 0 there, the DAC's most negative level. ``ec_code``, the latency, the adaptation and every other
+code are those of release 1.3.
+
+The change is made in the metal and via masks alone, with the release 1.3 spare cells. No cell is added, removed, moved
+or resized, and every base layer of release 1.3 stays. The RTL, model and testbench changes are patches in
+``eco/tx_idle``, which make applies to a copy of the release 1.1 patched sources. In the RTL the cleared value of bit 9
+of each lane's stage 5 and stage 6 transmit registers (``tx_scaled`` and ``tx_code``) becomes 1, eight registers in each
+partition. The testbench copy adds the ``idle`` run.
+
+Gate change
+~~~~~~~~~~~
+
+The release 1.3 netlist loads the two stages as follows, where ``reset`` is the datapath reset register's output and
+``valid`` is ``valid_line[2]``:
+
+=================  ===============================================  ==================================================
+register           release 1.3 input                                release 1.4 input
+=================  ===============================================  ==================================================
+``tx_scaled`` bit  ``d = load & m``, ``load = !(reset | !valid)``   ``d' = d | !load = NAND(!d, load)``
+``tx_code`` bit    ``d = NOR(qn, reset)``                           ``d' = !qn | reset = NAND(qn, !reset)``
+=================  ===============================================  ==================================================
+
+In stage 5, ``m`` is the selected ``TX_LEVEL`` bit, and the AO221 cell that drives ``d`` already holds ``load`` in every
+term, since each of its AND3 selects takes the buffered ``load`` net. The OR2 of ``reset`` and ``valid_line[2]``'s QN
+is the clear, whose inverter drives ``load``. Each stage 5 register therefore takes an inverter on its old data net
+and a NAND2 of that and ``load``, and the old AO221 keeps driving, now into the inverter. In stage 6, ``qn`` is the
+stage 5 register's QN and ``reset`` is the NOR2's other input. Each stage 6 register takes a NAND2 of ``qn`` and the
+inverse of that same reset net, which one shared inverter gives, so that the reset keeps the branch of its tree that
+it had. The old NOR2 stays in place with its output open. The stage finds the registers by name and reads each of
+these structures from the netlist, and stops if one differs.
+
+A spare NAND2 serves as such, and so do an OAI21 with A2 left tied low and an AOI22 with B1 and B2 left tied low. An
+inverter is an ``INVx1``, an ``INVx3`` or a NOR2 with both inputs on one net. The change takes 13 spares of three
+clusters. The sign-off's equivalence check proves the changed layout against the synthesis of the patched RTL.
+
+====================  =====================  ========================  =====================================
+use                   lane 0 .. 3            cell                      distance from its register (um)
+====================  =====================  ========================  =====================================
+stage 5 inverter      0, 1, 2, 3             c20 nor2_1, nor2_0,       7.8, 7.4, 7.6, 7.5
+                                             inv3, inv1
+stage 5 NAND2         0, 1, 2, 3             c20 aoi22, oai21,         7.6, 6.2, 6.5, 7.4
+                                             nand2_0, nand2_1
+reset inverter        shared                 c06 nor2_1                16.1 (from the registers' middle)
+stage 6 NAND2         0, 1, 2, 3             c23 oai21, nand2_0,       15.3, 15.2, 15.9, 15.6
+                                             aoi22, c06 nand2_1
+====================  =====================  ========================  =====================================
+
+Each spare is the nearest free one of its function to its register, and all lie within the 20 um derived for release
+1.3. After the change 407 of the partition's 420 spares are free. Clusters 20 and 23 keep their flops, buffer, XOR2
+and some gates, and cluster 06 all but two of its cells. The hand-off's spare map marks the used cells. The change
+takes the AOI22 and OAI21 cells of clusters 20 and 23 as NAND2 gates, so 33 registers are then more than 20 um from
+a free AOI22 (24.38 um at most) and 46 from a free OAI21 (24.27 um). Every other gate kind stays within 19.44 um. A
+NAND2 function cannot be drawn from fewer of the nearby single cells, because the three clusters within reach hold
+six NAND2 cells for the eight NAND2 functions. The distance check lists the two kinds as a miss.
+
+Layout change
+~~~~~~~~~~~~~
+
+The stage (``eco/tx_idle/aec_port.tcl``) starts from the routed release 1.3 partition with its parasitics. It moves the
+spares' inputs from their tie nets to the design nets, moves each register's data pin to its new gate, and routes only
+the touched nets, with every other net held as the spare stage held them and compared shape by shape afterwards. The
+router's rule check must then find no violation on the whole layout. The touched nets are the 10 design nets that gain
+or lose a pin (the four old stage 5 data nets, ``load``, the stage 6 reset net and the four stage 5 QN nets), the 5 tie
+nets that lose spare inputs, and the 13 new nets. The four old stage 6 data nets have no pin left and go. The
+partition's sign-off goal allows 32 rerouted nets, these 28 and the four that go.
+
+Every path that the change lengthens passes two spare gates, so it has two of the 60 ps allowances derived for release
+1.3. At SS the change costs these paths 76 to 113 ps of setup slack, by the stage's own timer, and leaves them 195 ps
+or more. The new nets are 1.2 to 30.3 um long, the shared reset inverse the longest.
+
+The top's own layout is that of release 1.3. Its GDS is merged again with the changed partition, and the top is signed
+off again with the partition's new views and sign-off report, as for release 1.1. The partition's frozen table starts
+from its release 1.3 layout and keeps the ports, pins, pin order, outline, placement, clock tree and base layers. Its
+goals allow no cell added, removed, moved or resized. The top's layout file is the release 1.3 file itself, so its
+physical kinds, each routing and via layer among them, stay by construction, and its table compares the ports,
+netlist, clock tree and logic with the release 1.3 netlist.

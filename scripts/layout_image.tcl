@@ -14,7 +14,7 @@ if {[info exists ::env(CELLS_ONLY)] && $::env(CELLS_ONLY)} {
   lappend options -display_option {Layers/* false} -display_option {Instances/Physical/* false}
 }
 
-# instances that match MARK (a glob) in the first highlight group, each group of them named at its centre
+# instances that match MARK (globs) in the first highlight group, each group of them named at its centre
 # MARK_LABEL is a regular expression whose first capture names the group, for example spare_c([0-9]+)_ for the
 # spare clusters. Highlights and labels exist only in the GUI, which is opened without a display for them.
 set mark [expr {[info exists ::env(MARK)] ? $::env(MARK) : ""}]
@@ -25,7 +25,13 @@ set boxes {}
 if {$mark ne ""} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match $mark $name]} continue
+    set matched 0
+    foreach glob $mark {
+      if {[string match $glob $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
     set label {}
     if {$pattern ne ""} {
       regexp -- $pattern $name -> label
@@ -44,11 +50,27 @@ if {$mark ne ""} {
   }
 }
 
-if {$mark eq ""} {
+# nets that match NET_MARK (globs) in the second highlight group, and AREA (x0 y0 x1 y1 in um) as the picture's
+# window
+set net_mark [expr {[info exists ::env(NET_MARK)] ? $::env(NET_MARK) : ""}]
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  lappend options -area $::env(AREA)
+}
+
+if {$mark eq "" && $net_mark eq ""} {
   save_image -resolution [expr {double($::env(UM_PER_PIXEL))}] {*}$options $::env(IMAGE)
 } else {
   gui::show {
-    puts "marked: [select -type Inst -name $mark -highlight 0] instances of $mark"
+    foreach glob $mark {
+      puts "marked: [select -type Inst -name $glob -highlight 0] instances of $glob"
+    }
+    foreach glob $net_mark {
+      set count [select -type Net -name $glob -highlight 1]
+      if {$count == 0} {
+        error "no net matches $glob in $::env(DEF)"
+      }
+      puts "marked: $count nets of $glob"
+    }
     dict for {label box} $boxes {
       if {$label eq ""} continue
       lassign $box x0 y0 x1 y1
