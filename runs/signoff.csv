@@ -35,6 +35,24 @@ aec_port_eco,setup_slack_ns,0.009075
 aec_port_eco,synth_cells,38518
 aec_port_eco,timed_endpoints,17302
 aec_port_eco,wire_length_um,256483
+aec_port_idle,bench_cycles,3442
+aec_port_idle,bench_ec_latency_cycles,6
+aec_port_idle,bench_loop_latency_cycles,10
+aec_port_idle,bench_symbols_per_cycle,4
+aec_port_idle,bench_tx_latency_cycles,6
+aec_port_idle,cell_area_um2,6307.53
+aec_port_idle,core_area_um2,10125.5
+aec_port_idle,die_area_um2,10574.2
+aec_port_idle,excepted_endpoints,4
+aec_port_idle,exceptions,8
+aec_port_idle,hold_slack_ns,0.009828
+aec_port_idle,max_delays_ns,1
+aec_port_idle,period_ns,1
+aec_port_idle,power_mw,15.3635
+aec_port_idle,setup_slack_ns,0.009433
+aec_port_idle,synth_cells,38234
+aec_port_idle,timed_endpoints,17302
+aec_port_idle,wire_length_um,257087
 aec_port_spare,bench_cycles,3442
 aec_port_spare,bench_ec_latency_cycles,6
 aec_port_spare,bench_loop_latency_cycles,10
