@@ -130,6 +130,26 @@ aec_top_eco,setup_slack_ns,0
 aec_top_eco,synth_cells,6474
 aec_top_eco,timed_endpoints,14248
 aec_top_eco,wire_length_um,291787
+aec_top_idle,bench_cycles,3442
+aec_top_idle,bench_ec_latency_cycles,6
+aec_top_idle,bench_loop_latency_cycles,10
+aec_top_idle,bench_symbols_per_cycle,4
+aec_top_idle,bench_tx_latency_cycles,6
+aec_top_idle,cell_area_um2,2401.69
+aec_top_idle,code_latency_difference,0
+aec_top_idle,core_area_um2,73957.1
+aec_top_idle,die_area_um2,75436.6
+aec_top_idle,excepted_endpoints,120
+aec_top_idle,exceptions,10
+aec_top_idle,hold_slack_ns,0.009134
+aec_top_idle,max_delays_ns,1
+aec_top_idle,multicycles,3
+aec_top_idle,period_ns,1
+aec_top_idle,power_mw,220.857
+aec_top_idle,setup_slack_ns,0
+aec_top_idle,synth_cells,6474
+aec_top_idle,timed_endpoints,14248
+aec_top_idle,wire_length_um,291974
 aec_top_spare,bench_cycles,3442
 aec_top_spare,bench_ec_latency_cycles,6
 aec_top_spare,bench_loop_latency_cycles,10
