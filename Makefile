@@ -114,12 +114,12 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 
 # the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
 # the partition's flow through global placement with its equivalence and floorplan checks, the early constraint
-# checks of both levels, the function checks of the release 1.1 configurations on the patched sources, the lock and
-# design checks of the release 1.2 and 1.3 configurations, and the function checks of the release 1.4 configurations on
-# their patched sources
+# checks of both levels, the lock and design checks of the release 1.1 to 1.3 configurations, and the function checks
+# of the release 1.4 configurations on their patched sources
 CI_CHECKS := lock,design,bench,mutants,coverage
-ECO_CI_CHECKS := lock,design,bench
-# The release 1.2 and 1.3 configurations name the release 1.1 designs, whose bench runs above.
+# The release 1.1 bench runs in make signoff alone, which keeps CI near 20 minutes. Release 1.4's bench runs the same
+# clamp checks on sources that differ from release 1.1's only in the transmit code's reset value.
+ECO_CI_CHECKS := lock,design
 VT_CI_CHECKS := lock,design
 SPARE_CI_CHECKS := lock,design
 IDLE_CI_CHECKS := lock,design,bench
@@ -139,7 +139,7 @@ ci: tools-present
 	$(MAKE) eco-sources
 	signoff run signoff/$(PORT)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(PORT)_eco_function
 	signoff run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/ci/$(TOP)_eco_function
-	@echo "ci: release 1.1 sign-off checks $(ECO_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
+	@echo "ci: release 1.1 sign-off checks $(ECO_CI_CHECKS) of $(PORT) and $(TOP) passed"
 	signoff run signoff/$(PORT)_vt.toml --only $(VT_CI_CHECKS) --out build/ci/$(PORT)_vt_function
 	signoff run signoff/$(TOP)_vt.toml --only $(VT_CI_CHECKS) --out build/ci/$(TOP)_vt_function
 	@echo "ci: release 1.2 sign-off checks $(VT_CI_CHECKS) of $(PORT) and $(TOP) passed"
