@@ -111,8 +111,11 @@ ifeq ($(REPORT_LEVEL),$(TOP))
 endif
 
 # the top runs as its routed netlist once there is one, before that as its rtl around the partition's netlist
+# A release that changed the transmit code in reset gives it in TX_RESET_CODE.
+TX_RESET_CODE ?= 0
+
 reset-xcheck: $(SIM_DIR)/cells.v
-	$(call gate_simulate,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,,$(SIM_DIR)/reset_xcheck_$(PORT).log)
+	$(call gate_simulate,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,+tx_reset_code=$(TX_RESET_CODE),$(SIM_DIR)/reset_xcheck_$(PORT).log)
 	$(call gate_simulate,$(GATE_FILES) $(TOP_NETLIST_FILES) $(MACRO_MODELS) scripts/reset_xcheck_top_tb.sv,reset_xcheck_top_tb,,$(SIM_DIR)/reset_xcheck_$(TOP).log)
 	@echo "reset-xcheck: $(PORT) netlist and $(if $(filter $(TOP),$(REPORT_LEVEL)),$(TOP) netlist,$(TOP) rtl around the $(PORT) netlist) pass"
 
@@ -159,6 +162,8 @@ report-cases: $(SIM_DIR)/cells.v
 	cp tests/cases/scan_chains_short.svh $(CASE_DIR)/$(PORT).chains.svh
 	$(call gate_simulate_fails,+incdir+$(CASE_DIR) $(GATE_FILES) scripts/scan_shift_driver.sv scripts/scan_shift_port_tb.sv,scan_shift_port_tb,,$(CASE_DIR)/scan_shift.log)
 	$(call gate_simulate_fails,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,$$(cat tests/cases/reset_xcheck_no_start.args),$(CASE_DIR)/reset_xcheck.log)
+	$(call gate_simulate_fails,$(GATE_FILES) scripts/reset_xcheck_port_tb.sv,reset_xcheck_port_tb,+tx_reset_code=1,$(CASE_DIR)/reset_xcheck_code.log)
+	grep -m1 -E 'active output in reset, .* tx_code' $(CASE_DIR)/reset_xcheck_code.log
 
 reports: flat-timing cross-clock-report insertion-report scan-shift-sim reset-xcheck vt-report utilization-report ir-share
 

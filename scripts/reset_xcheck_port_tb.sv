@@ -13,6 +13,7 @@ module reset_xcheck_port_tb;
 
   int div_start_cycle;
   int reset_cycles;
+  int tx_reset_code;
   int errors;
   int cycle;
   bit in_reset;
@@ -67,6 +68,8 @@ module reset_xcheck_port_tb;
     seed = 7;
     if (!$value$plusargs("div_start_cycle=%d", div_start_cycle)) div_start_cycle = 4;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 12;
+    // the release's transmit code in reset, on every lane
+    if (!$value$plusargs("tx_reset_code=%d", tx_reset_code)) tx_reset_code = 0;
     errors = 0;
     checking = 0;
     in_reset = 1;
@@ -111,8 +114,9 @@ module reset_xcheck_port_tb;
                    port_ready, tx_code, ec_code);
         end
         errors++;
-      end else if (in_reset && (port_ready || tap_ack || tx_code != 0 || ec_code != 0)) begin
-        $display("cycle %0d: active output in reset, tap_ack %b port_ready %b", cycle, tap_ack, port_ready);
+      end else if (in_reset && (port_ready || tap_ack || tx_code != {4{10'(tx_reset_code)}} || ec_code != 0)) begin
+        $display("cycle %0d: active output in reset, tap_ack %b port_ready %b tx_code %h ec_code %h", cycle, tap_ack,
+                 port_ready, tx_code, ec_code);
         errors++;
       end
     end

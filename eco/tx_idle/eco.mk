@@ -141,7 +141,7 @@ changed-slack: scripts/changed_slack.tcl
 # the project's own reports on the release 1.4 layouts, whose tables in runs/ then hold release 1.4
 IDLE_REPORT_VARS := PORT_DIR=$(PORT_IDLE_DIR) TOP_DIR=$(TOP_SPARE_DIR) FLOORPLAN_DIR=$(PORT_DIR) \
   REPORT_DIR=build/reports_idle IR_PORT_DIR=build/signoff_port_idle/ir IR_TOP_DIR=build/signoff_top_idle/ir \
-  FLAVOURS="$(ALL_FLAVOURS)"
+  FLAVOURS="$(ALL_FLAVOURS)" TX_RESET_CODE=512
 
 reports-idle:
 	$(MAKE) -k reports report-cases $(IDLE_REPORT_VARS)
