@@ -99,3 +99,14 @@ while the release run st2 shared the machine.
 CI passed from a clean clone of commit 26298e4, which records ci18, in 1,013 s (run ci19), and from a clean clone of
 commit c9c0322, the last commit of release 1.3, in 1,051 s (run ci20), each with an empty home folder and the same
 eight lines.
+
+From commit 9dc8159 CI also runs the lock, design and bench checks of both release 1.4 configurations on their patched
+sources. CI passed from a clean clone of that commit in 1,364 s (run ci21), with a ninth line::
+
+    ci: release 1.4 sign-off checks lock,design,bench of aec_port and aec_top passed on the patched sources
+
+The partition's sign-off ip2 shared the machine during ci21. The two new configurations' checks took 48 s and 130 s,
+about 180 s with the patched sources, which would take CI on a quiet machine from about 1,050 s to about 1,230 s, past
+the 20 minutes that it aims at. From commit 67e60d1 the release 1.1 configurations run only their lock and design
+checks in CI, and their bench runs in ``make signoff``, which runs both of them whole. The release 1.4 bench runs the
+same clamp checks on sources that differ from release 1.1's only in the transmit code's reset value.

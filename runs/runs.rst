@@ -100,9 +100,23 @@ ci17      ec78223     both         the whole CI from a clean clone  -          -
 ci18      7adc2ff     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci19      26298e4     both         the whole CI from a clean clone  -          -           -       -             -      -
 ci20      c9c0322     both         the whole CI from a clean clone  -          -           -       -             -      -
+ie1       c9c0322*    aec_port     idle stage, nearest inverse      (+5.686)   0           +9.982  -             0      6,308 um2
+ie2       c9c0322*    aec_port     idle stage, earliest: stopped    (+0.270)   0           +9.982  -             -      6,308 um2
+ie3       c9c0322*    aec_port     idle stage, shared inverter      (+5.687)   0           +9.982  -             0      6,308 um2
+ic1       c9c0322*    aec_port     idle stage: 6 stops refused      -          -           -       -             -      -
+ip1       c9c0322*    aec_port     idle sign-off: FAIL, 13 runs     +9.433     0           +9.8    -             0      6,308 um2
+ie4       5d1d7d8*    aec_port     idle stage, by coverage: no      (+5.687)   0           +9.982  -             0      6,308 um2
+sd1       9dc8159     both         distance check to spare cells    -          -           -       -             -      -
+ip2       9dc8159     aec_port     idle sign-off: SIGNOFF PASS      +9.433     0           +9.8    -             0      6,308 um2
+ci21      9dc8159     both         the whole CI from a clean clone  -          -           -       -             -      -
+it1       9dc8159     aec_top      idle sign-off: SIGNOFF PASS      0          0           +9.1    -             0      75,437 um2
+ip3       4a16ee9     aec_port     idle release run: PASS           +9.433     0           +9.8    -             0      6,308 um2
+it2       67e60d1     aec_top      idle release run: PASS           0          0           +9.1    -             0      75,437 um2
+ir1       4d390ef     both         reports on the 1.4 layouts       -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
-For p1, e1 and the swap runs the worst slack is shown in parentheses; WNS counts only negative slack. The slacks of e1
+For p1, e1, the idle stage runs and the swap runs the worst slack is shown in parentheses; WNS counts only negative
+slack. The slacks of e1
 and of the swap runs are the router's timer's, of the partition where a run covers both levels, but for vt2, vt3 and
 vt5, whose setup is that of flat timing of both levels at SS, and those of the sign-off runs are the sign-off's. The area of a placement is the partition's placed
 utilization or the top's die in um. A commit marked * had the files of the next commit beside it, uncommitted.
@@ -124,6 +138,7 @@ Records:
 - ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1, vh2, rl5, rl6, vg1 and vg2, release 1.2; ``ci.rst``: ci12 and ci14
 - ``vt_swap.rst``: vc1 and vc2, the swap's count by change; ``spare.rst``: ss1, ss2, sp1 to sp3, st1, st2, sps1 and sps2, release 1.3; ``release.rst``: ms6; ``ci.rst``:
   ci16 to ci20
+- ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2 and ir1, release 1.4; ``ci.rst``: ci21
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 

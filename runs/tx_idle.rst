@@ -1,0 +1,207 @@
+Release 1.4 idle transmit code
+==============================
+
+Release 1.4 makes every lane of ``tx_code`` idle at 512 while a port's datapath is in reset and until its first codes
+appear, as a change of the metal and via masks alone on the release 1.3 layouts (Specification, Release 1.4). The
+stage (``eco/tx_idle/aec_port.tcl``) runs on the routed release 1.3 partition with its extracted parasitics at SS and
+FF, and ``signoff/aec_port_idle.toml`` and ``signoff/aec_top_idle.toml`` judge both levels against release 1.3 as a
+frozen start. The top's own layout is release 1.3's, and only its GDS takes the changed partition.
+
+Testbench
+---------
+
+The patched testbench (``eco/tx_idle/tb.patch``) checks, cycle by cycle and apart from the model, that every lane of
+``tx_code`` is 512 and ``ec_code`` 0 from the edge at which a port's datapath is cleared until five edges after the
+last such edge, that the first codes then appear exactly in the sixth cycle with the written levels, that a port's
+soft reset in traffic leaves the other three ports' codes on the model, and that ``axi_rst_n`` alone never idles a
+code. The written levels lie on both sides of 512 (511 - p and 513 + p), so that no real code reads as idle. The
+patched model predicts 512 in the same cycles, so every other run also compares the idle codes. The sign-off allows
+twelve runs, so the idle checks run after the clamp run in one run, ``clamp_idle``, where the datapath is put into
+reset by ``rst_n`` in traffic, since a second start-up would pulse ``div_start`` while the datapath still ran.
+
+On the release 1.3 RTL the run fails at its first check (``make idle-bench-cases``)::
+
+    idle: cycle 20: port 0 tx_code lane 0 is 0 in reset, wanted 512
+
+Seven more faults were each put by hand into a copy of the 1.4 RTL and seen to fail the ``idle`` run with their own
+message: code 0 in reset, stage 5 left at 0, stage 5 not gated after the reset, the first codes a cycle late,
+``ec_code`` not 0 in reset, one port's soft reset reaching another, and ``axi_rst_n`` idling a port. These copies are
+not kept. The four-state simulator passed all 14 runs (``make idle-bench``, the release 1.0 list with ``clamp``,
+``idle`` and ``clamp_idle``).
+
+Gate change and spares
+----------------------
+
+The stage reads the gate change from the release 1.3 netlist and stops where a structure differs (Specification,
+Release 1.4). It took 13 spares, the nearest free one of each needed function to each register:
+
+==================  ===================================================  ============================
+use                 spares (lanes 0 to 3)                                distance (um)
+==================  ===================================================  ============================
+stage 5 inverter    c20 ``nor2_1``, ``nor2_0``, ``inv3``, ``inv1``       7.75, 7.37, 7.56, 7.45
+stage 5 NAND2       c20 ``aoi22``, ``oai21``, ``nand2_0``, ``nand2_1``   7.64, 6.18, 6.45, 7.37
+reset inverter      c06 ``nor2_1`` (shared)                              16.09
+stage 6 NAND2       c23 ``oai21``, ``nand2_0``, ``aoi22``,               15.25, 15.20, 15.90, 15.58
+                    c06 ``nand2_1``
+==================  ===================================================  ============================
+
+Attempts
+--------
+
+Four ways of drawing the stage 6 reset's inverse were run, each judged at the stage's own timer (slow and fast corners
+loaded) before any sign-off:
+
+- The inverse-polarity net of the reset tree with a pin nearest to each NAND2 took ``net2911``, ``net2895`` and
+  ``net2918``. Worst slack held (+5.686 ps against +5.689), but ``net2895`` arrives late and left ``tx_code[19]`` with
+  73 ps of setup at SS, 411 ps less than before.
+- The net of that polarity that arrives first, by its arrival plus 1.76 ps a micron to its nearest pin, took the root
+  net ``net2837``, whose 17 loads span the partition. Routed again with its new pin it came to 186 um, and the
+  partition's worst setup fell to +0.270 ps. The stage stopped at its timing rule.
+- One spare inverter on the NOR2s' own reset net, shared by the four NAND2 gates, keeps the reset on the branch it had.
+  This is the stage as committed.
+- Taking each spare where its kind stays within 20 um of every register near it, ahead of the nearest, chose a NAND2 of
+  cluster 02 at 19.95 um and still left AOI22 and OAI21 beyond 20 um (21.95 to 24.38 um), so it was not kept.
+
+The first attempt took only ``INVx1`` and ``INVx3`` cells as inverters, so lanes 2 and 3 of stage 5 took cluster 23's,
+17 um of wire from their NAND2 gates in cluster 20. From the second attempt on, a NOR2 with both inputs on one net
+also serves as an inverter, and cluster 20 serves all four stage 5 registers.
+
+Timing of the changed paths
+---------------------------
+
+From the sign-off's own timing of release 1.3 and release 1.4 (``make changed-slack``, runs sp2 and ip2), in ps::
+
+    endpoint                         corner  setup before  after   change   hold before  after   change
+    u_codes.tx_scaled[9]$_DFF_P_/D   SS      303.1         211.5   -91.5    112.8        148.5   +35.7
+    u_codes.tx_scaled[19]$_DFF_P_/D  SS      308.9         215.7   -93.2    111.3        149.4   +38.0
+    u_codes.tx_scaled[29]$_DFF_P_/D  SS      307.3         231.5   -75.8    113.0        143.7   +30.7
+    u_codes.tx_scaled[39]$_DFF_P_/D  SS      304.6         233.2   -71.5    113.2        141.5   +28.4
+    u_codes.tx_code[9]$_DFF_P_/D     SS      493.1         405.9   -87.2    86.2         108.6   +22.4
+    u_codes.tx_code[19]$_DFF_P_/D    SS      492.6         384.1   -108.5   87.7         112.2   +24.5
+    u_codes.tx_code[29]$_DFF_P_/D    SS      483.2         390.4   -92.8    85.9         106.2   +20.3
+    u_codes.tx_code[39]$_DFF_P_/D    SS      481.4         392.4   -89.0    87.4         110.2   +22.8
+    u_codes.tx_scaled[9]$_DFF_P_/D   FF      641.9         598.8   -43.1    51.6         70.9    +19.3
+    u_codes.tx_code[19]$_DFF_P_/D    FF      726.8         679.4   -47.4    34.7         46.3    +11.6
+
+The full table for both modes and the three corners is written to ``build/aec_port_idle/changed_slack.rst``. Each
+changed path passes two spare gates and loses 72 to 109 ps of setup at SS, within two of release 1.3's 60 ps
+allowances, and gains hold at every corner. The worst paths of the level lie elsewhere:
+
+==================  ==============  ==============  ========
+mode, corner        release 1.3     release 1.4     change
+==================  ==============  ==============  ========
+setup func SS       +9.437          +9.433          -0.004
+setup func TT       +104.030        +103.960        -0.070
+setup func FF       +132.740        +132.840        +0.100
+hold func SS        +29.855         +29.855         0
+hold func TT        +16.453         +16.453         0
+hold func FF        +9.862          +9.828          -0.034
+setup shift SS      +956.810        +956.810        0
+setup shift TT      +969.980        +969.980        0
+setup shift FF      +976.310        +976.310        0
+hold shift SS       +29.855         +29.855         0
+hold shift TT       +16.453         +16.453         0
+hold shift FF       +9.862          +9.828          -0.034
+==================  ==============  ==============  ========
+
+No worst setup or hold of any mode and corner fell by more than 0.07 ps, within the release's 0.1 ps.
+
+Partition before and after
+--------------------------
+
+===================================  ====================  ==============================================
+figure                               release 1.3 (sp2)     release 1.4 (ip2)
+===================================  ====================  ==============================================
+cells added, removed, moved, sized   494, 0, 0, 0          0, 0, 0, 0
+nets rerouted (goal at most 32)      74 (new tie nets)     32: 10 design nets, 5 tie nets, 13 new nets, 4
+                                                           old stage 6 data nets gone
+wire length                          256,891 um            257,087 um
+leakage at TT (goal 0.033917 mW)     0.029319 mW           0.029318 mW
+internal at TT                       8.5916 mW             8.5931 mW
+switching at TT                      6.7367 mW             6.7411 mW
+total at TT (goal 16.028 mW)         15.3576 mW            15.3635 mW
+drop VDD                             0.699%                0.699%
+===================================  ====================  ==============================================
+
+The frozen check compared the layout with the release 1.3 DEF and found no change in the ports, pins, pin order,
+outline, placement, clock tree or base layers (the same cells in the same places, fill included). The stage compared
+every one of the other 47,703 nets' wiring shape by shape after routing and found it unchanged, and the router's rule
+check found no violation on the whole layout.
+
+Top before and after
+--------------------
+
+The top's own layout is the release 1.3 file, and its sign-off reads the partition through the new views and report.
+
+===================================  ====================  ==============================================
+figure                               release 1.3 (st1)     release 1.4 (it1)
+===================================  ====================  ==============================================
+cells added, removed, sized          256, 0, 0             0, 0, 0 (netlist, clock tree and logic kept)
+leakage at TT (goal 2.6119 mW)       2.61182 mW            2.61182 mW
+total at TT (goal 223.71949 mW)      220.834 mW            220.857 mW, with each partition at 15.364 mW
+setup func SS, TT, FF                0 (latch), +109.28,   the same
+                                     +190.69 ps
+hold func SS, TT, FF                 +26.29, +15.66,       the same
+                                     +9.13 ps
+setup shift SS, TT, FF               +427.23, +602.65,     the same
+                                     +698.70 ps
+drop VDD, VSS                        1.26%, 1.48%          1.26%, 1.48%
+===================================  ====================  ==============================================
+
+Verdicts::
+
+    ip1  FAIL  design       13 of 14 items passed
+             fail bench/runs: 13 runs (at most 12)
+    ip2  SIGNOFF PASS aec_port_idle: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    it1  SIGNOFF PASS aec_top_idle: 30 passed; not applicable: antenna, rebuilt, faults, record
+    ip3  SIGNOFF PASS aec_port_idle: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    it2  SIGNOFF PASS aec_top_idle: 31 passed; not applicable: antenna, rebuilt, faults
+
+ip1 listed the idle run beside the clamp run, one more than the sign-off allows, and failed only that item and the
+record. ip2, with the two runs joined, passed and wrote its row to ``signoff.csv``, and it1 then did the same for the
+top. ip3 and it2 are ``signoff run --release`` on both levels. A first start of it2 ran beside ip3 and the reports and
+was stopped by the kernel for lack of memory, and no figure is taken from it. ip2 started three minutes before commit
+9dc8159 with the files that it committed. Lines and branches are covered to 100% in the partition and 99.1% and 98.5% at
+the top. The mutants score 29 of 30 and 15 of 20 in control logic in the partition, and 28 of 30 and 15 of 20 at the
+top. The survivors are the same mutants as in release 1.3's sign-off runs, of the kinds that ``runs/function.rst``
+lists, and none lies in ``code_out``.
+
+Reports
+-------
+
+The project's reports ran on the release 1.4 layouts (run ir1, ``make reports-idle`` with the scripts of commit
+4d390ef) and passed, each with its bad cases refused. Their tables in ``runs/`` now hold release 1.4. Against run ms6
+on release 1.3 only the partitions' ``clk_core`` skew moved (13.2 to 13.1 ps) and one exchange skew (15.9 to 15.8 ps):
+
+- flat timing in both modes at SS and FF: worst setup 0.0 ps (the lockup latch), worst hold +9.3 ps, port paths
+  +12.2 ps and +24.6 ps at worst
+- cross-clock: all 9 pairs timed, 8 with paths, no exception between two clocks
+- insertion at SS 545.9 ps to partition flops and 565.4 ps to the top's ``clk_half``, skew 13.1 ps in a partition
+  and 53.6 ps across the hierarchy
+- the scan shift through all 18 chains, the Vt share (2.4%, 4.9%, 2.7%), the utilization and the drop per rail
+  (0.98% VDD, 0.96% VSS in sum)
+- the reset X check, which now takes the release's transmit code in reset (512), and refuses code 1 as a new case
+
+Stops and cases
+---------------
+
+``make eco-idle-cases`` runs the stage on six bad inputs and greps each stop: a renamed stage 6 register, a NOR2 moved
+to another bit's QN, a distance of 5 um, a start with one net opened (the router then routes it, and the held-net
+comparison stops the stage), a special shape laid over a signal wire (a rule violation left) and 280 ps more setup
+uncertainty at the stage 5 registers (the change's timing rule). The rule check's missing count and a routed net left
+without wire guard the router's own output, which no input of the stage sets, so they have no case.
+
+Spares left
+-----------
+
+After the change 407 of the partition's 420 spares are free. The distance check (run sd1), which counts free spares
+only, finds 33 registers more than 20 um from a free AOI22 (24.38 um at most, ``u_symbols.history[24]``) and 46 from a
+free OAI21 (24.27 um, ``u_codes.tx_code[2]``), because the change took those cells of clusters 20 and 23 as NAND2 gates.
+Every other gate kind stays within 19.44 um. This is listed in ``signoff/pending``.
+
+Not checked
+-----------
+
+- Overlapping resets, several soft resets at once and other seeds are not run by the idle checks.
+- The faults put by hand into the RTL to see the idle checks fail are not kept as cases.
+- The stage's slack figures come from the router's timer, the table above from the sign-off's.
