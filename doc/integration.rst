@@ -6,12 +6,15 @@ Alligator-EC is delivered as the hard block ``aec_top``, which contains four pla
 AXI4-Lite master, the reset controller and the scan controller. Ports, registers and their cycle behaviour are defined
 in Interface, and the limits in Specification.
 
-This is release 1.3. Its function, ports, pins, outline and constraints are those of release 1.1, whose cancellation
-codes ``ec_code_p*`` range over -127 .. 127, where release 1.0 also gave -128. Release 1.2 changed the flavour of cells
+This is release 1.4. Its ports, pins, outline and constraints are those of release 1.1, whose cancellation codes
+``ec_code_p*`` range over -127 .. 127, where release 1.0 also gave -128. In release 1.4 the transmit codes
+``tx_code_p*`` are 512, the DAC's mid-scale, on every lane while a port's datapath is in reset and until its first
+codes appear, where releases 1.0 to 1.3 gave 0 (Interface, Symbol and code ports). Release 1.2 changed the flavour of cells
 in both levels to lower leakage, so both levels hold RVT cells of the kit besides LVT and SLVT ones, and the chip's GDS
 merge, LVS and timing must read the kit's RVT layouts and views as well. Release 1.3 adds spare cells in clusters to
 both levels, with their inputs tied low and their outputs open, for a later change of the metal and via masks alone.
-Every cell and wire of release 1.2 is kept, and every view is written again from the layouts with spares.
+Every cell and wire of release 1.2 is kept, and every view is written again from the layouts with spares. Release 1.4
+is such a change: it connects 13 of the partition's spares by metal, and every cell of release 1.3 stays in its place.
 
 The SRAM macros have timing views at the typical corner only. Their timing at SS and FF is that view with a 10% derate,
 and their power is the specification's assumption. Each figure here that rests on a history bank or a tap store (the
@@ -21,11 +24,15 @@ Spare cells
 -----------
 
 Each level's spare map in the hand-off (``aec_port.spare_map.rst``, ``aec_top.spare_map.rst``) lists its clusters with
-their places and cells. Spare instances are named ``spare_c<cluster>_<cell>`` and their tie nets
-``spare_c<cluster>_low<part>``. The partition holds 35 clusters of 12 spares and the top's own area 32 clusters of 7,
-and every register of either level is within 20 um of a cluster (Specification, Release 1.3). The spare flops are off
-the clock tree and out of the scan chains, so a timer can report them as unclocked registers with constant inputs. They
-are do-not-touch in the project's databases, and a chip flow that repairs or resizes cells must keep them as they are.
+their places and cells, the spares in use, and for each kind of spare the largest distance from a register to a free
+one. Spare instances are named ``spare_c<cluster>_<cell>`` and their tie nets ``spare_c<cluster>_low<part>``. The
+partition holds 35 clusters of 12 spares and the top's own area 32 clusters of 7 (Specification, Release 1.3). Release
+1.4 uses 13 spares of the partition's clusters 20, 23 and 06 (Specification, Release 1.4). Every register is within 20
+um of a free spare gate of each kind but two exceptions, which the maps show: at the top, one register is 21.74 um from
+the nearest XOR2, and in the partition, after release 1.4, 33 registers are up to 24.38 um from a free AOI22 and 46 up
+to 24.27 um from a free OAI21. The spare flops are off the clock tree and out of the scan chains, so a timer can report
+them as unclocked registers with constant inputs. The free spares are do-not-touch in the project's databases, and a
+chip flow that repairs or resizes cells must keep them as they are.
 
 Clock entry
 -----------
@@ -231,7 +238,8 @@ netlist    ``aec_top``, ``aec_port``    routed Verilog with the scan chains stit
 SPEF       ``aec_top``, ``aec_port``    one file a corner (SS, TT, FF)
 SDC        ``aec_top``, ``aec_port``    standalone, one file a level, mode (func, shift) and corner
 SDC        ``aec_top``                  chip-side constraints for the top's Liberty views
-spare map  ``aec_top``, ``aec_port``    clusters of spare cells with their places and cells
+spare map  ``aec_top``, ``aec_port``    clusters of spare cells with their places and cells, the spares
+                                        in use and the distance to a free spare of each kind
 =========  ===========================  ================================================================
 
 A release may carry layouts that an ECO changed after the top was routed. The hand-off then takes the partition's

@@ -236,7 +236,8 @@ No port accepts a transfer while the logic behind it is in reset:
 - A tap access, save or restore to a port whose ``port_ready`` is low is answered with SLVERR, and one that is running
   when ``port_ready`` falls is stopped (Interface, Tap access, and Interface, Save and restore).
 - A tap request inside the partition is dropped when the datapath reset clears it.
-- Symbols and residuals are ignored while the datapath is in reset, and both code buses are 0.
+- Symbols and residuals are ignored while the datapath is in reset. The cancellation codes are 0, and the transmit
+  codes are 0 up to release 1.3 and 512 from release 1.4 on (Release 1.4).
 
 A save clears SAVE_VALID when it starts and sets it only after the last word, so a save that a reset stops leaves no set
 that a restore would accept.
