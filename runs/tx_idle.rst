@@ -182,6 +182,10 @@ on release 1.3 only the partitions' ``clk_core`` skew moved (13.2 to 13.1 ps) an
   (0.98% VDD, 0.96% VSS in sum)
 - the reset X check, which now takes the release's transmit code in reset (512), and refuses code 1 as a new case
 
+The hand-off of release 1.4 (run ih1, ``make handoff`` and ``make handoff-cases`` on the signed-off build, commit
+4d390ef with the records uncommitted) wrote its 37 files with the manifest. Its spare maps list the 13 used spares of
+the partition and the kinds that miss 20 um, and every hand-off check passed, each with its bad cases refused.
+
 Stops and cases
 ---------------
 
