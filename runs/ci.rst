@@ -110,3 +110,6 @@ about 180 s with the patched sources, which would take CI on a quiet machine fro
 the 20 minutes that it aims at. From commit 67e60d1 the release 1.1 configurations run only their lock and design
 checks in CI, and their bench runs in ``make signoff``, which runs both of them whole. The release 1.4 bench runs the
 same clamp checks on sources that differ from release 1.1's only in the transmit code's reset value.
+
+CI passed from a clean clone of commit be58fc4, the release commit of 1.4, on a quiet machine in 1,129 s (run ci22),
+with the same nine lines, the release 1.1 line now naming its lock and design checks alone.
