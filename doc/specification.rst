@@ -841,8 +841,9 @@ is the clear, whose inverter drives ``load``. Each stage 5 register therefore ta
 and a NAND2 of that and ``load``, and the old AO221 keeps driving, now into the inverter. In stage 6, ``qn`` is the
 stage 5 register's QN and ``reset`` is the NOR2's other input. Each stage 6 register takes a NAND2 of ``qn`` and the
 inverse of that same reset net, which one shared inverter gives, so that the reset keeps the branch of its tree that
-it had. The old NOR2 stays in place with its output open. The stage finds the registers by name and reads each of
-these structures from the netlist, and stops if one differs.
+it had. The old NOR2 stays in place with its output open. The stage finds the registers by name, reads the stage 6
+NOR2s and the stage 5 clear from the netlist, and stops if one differs. That the old stage 5 data already holds
+``load`` is not checked by the stage, and the sign-off's equivalence check proves the result.
 
 A spare NAND2 serves as such, and so do an OAI21 with A2 left tied low and an AOI22 with B1 and B2 left tied low. An
 inverter is an ``INVx1``, an ``INVx3`` or a NOR2 with both inputs on one net. The change takes 13 spares of three

@@ -113,3 +113,4 @@ same clamp checks on sources that differ from release 1.1's only in the transmit
 
 CI passed from a clean clone of commit be58fc4, the release commit of 1.4, on a quiet machine in 1,129 s (run ci22),
 with the same nine lines, the release 1.1 line now naming its lock and design checks alone.
+CI then passed from a clean clone of commit 4e6b00f, which records ci22, in 1,110 s (run ci23).

@@ -32,8 +32,10 @@ not kept. The four-state simulator passed all 14 runs (``make idle-bench``, the 
 Gate change and spares
 ----------------------
 
-The stage reads the gate change from the release 1.3 netlist and stops where a structure differs (Specification,
-Release 1.4). It took 13 spares, the nearest free one of each needed function to each register:
+The stage reads the stage 6 NOR2s and the stage 5 clear from the release 1.3 netlist and stops where one differs
+(Specification, Release 1.4). It does not check that the old stage 5 data already holds the load, which the
+equivalence check of the sign-off proves. It took 13 spares, the nearest free one of each needed function to each
+register:
 
 ==================  ===================================================  ============================
 use                 spares (lanes 0 to 3)                                distance (um)
@@ -209,3 +211,11 @@ Not checked
 - Overlapping resets, several soft resets at once and other seeds are not run by the idle checks.
 - The faults put by hand into the RTL to see the idle checks fail are not kept as cases.
 - The stage's slack figures come from the router's timer, the table above from the sign-off's.
+- The distance check takes a spare whose inputs left the tie net for no net as free, and it does not read special
+  nets.
+- The spare stage knows only instance and net sources in the router's violation report. A violation at a spare's
+  open output pin would stop it with the message for a violation away from the spares. It moves only the cells that
+  the router names, and a start whose ground net had lost its special mark went through it unstopped.
+- The spare stage's failed-route case is provoked by a blocked report path, not by a fault in the layout.
+- The insertion report's spare case always reads the release 1.3 partition. A working flop with every input tied and
+  a clock would fail there as a clocked spare, and none exists in releases 1.2 to 1.4.
