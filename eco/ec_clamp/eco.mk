@@ -100,13 +100,16 @@ define eco_case_stop
 grep -E '$(4)' $(ECO_CASE_DIR)/$(1)/eco.log
 endef
 
+# the fill cut short of the first cell that the ECO places
+eco-clamp-cases: export FILL_SHORT_MASTER := AO31x2_ASAP7_75t_L
+
 eco-clamp-cases:
 	@for file in $(ECO_CASE_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 	$(call eco_case_start,register_renamed,tests/cases/eco_clamp_register_renamed.tcl)
 	$(call eco_case_stop,register_renamed,$(ECO_CASE_DIR)/register_renamed/start.odb,$(PORT_SDC),expected 32 ec_scaled registers$(comma) found 31)
 	$(call eco_case_start,data_open,tests/cases/eco_clamp_data_open.tcl)
 	$(call eco_case_stop,data_open,$(ECO_CASE_DIR)/data_open/start.odb,tests/cases/eco_clamp_data_open.sdc,ec_scaled.\[3.\].* has no connected D pin)
-	$(call eco_case_start,fill_short,tests/cases/eco_clamp_fill_short.tcl)
+	$(call eco_case_start,fill_short,tests/cases/fill_short.tcl)
 	$(call eco_case_stop,fill_short,$(ECO_CASE_DIR)/fill_short/start.odb,$(PORT_SDC),no free sites for eco_clamp_lane0_merge)
 	$(call eco_case_start,net_special,tests/cases/eco_clamp_net_special.tcl)
 	$(call eco_case_stop,net_special,$(ECO_CASE_DIR)/net_special/start.odb,$(PORT_SDC),net _05034_ has no wire after routing)

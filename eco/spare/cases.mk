@@ -25,6 +25,10 @@ define spare_stage_stop
 grep -E '$(4)' $(SPARE_STAGE_CASE_DIR)/$(1)/eco.log
 endef
 
+# Every run of fill is cut short of the spare flop, while the logic cells still fit with a tie cell, so the stage
+# places the logic and then finds no sites for the flop.
+eco-spare-cases: export FILL_SHORT_MASTER := SDFHx1_ASAP7_75t_L
+
 # Three stops have no case, because no input reaches them.
 # A register not in the layout: the timer takes its netlist from the layout database, so every register that it
 # lists is an instance there under the same name.
@@ -40,7 +44,7 @@ eco-spare-cases:
 	$(call spare_stage_stop,no_registers,$(SPARE_STAGE_CASE_DIR)/no_registers/start.odb,$(PORT_VT_DIR)/final.spef,no registers found)
 	$(call spare_stage_start,no_fill,tests/cases/spare_stage_no_fill.tcl)
 	$(call spare_stage_stop,no_fill,$(SPARE_STAGE_CASE_DIR)/no_fill/start.odb,$(PORT_VT_DIR)/final.spef,no free sites for cluster 0$$)
-	$(call spare_stage_start,fill_short,tests/cases/spare_stage_fill_short.tcl)
+	$(call spare_stage_start,fill_short,tests/cases/fill_short.tcl)
 	$(call spare_stage_stop,fill_short,$(SPARE_STAGE_CASE_DIR)/fill_short/start.odb,$(PORT_VT_DIR)/final.spef,no free sites for SDFHx1_ASAP7_75t_L near [0-9.]+ [0-9.]+)
 	$(call spare_stage_folder,report_blocked)
 	mkdir $(SPARE_STAGE_CASE_DIR)/report_blocked/spare.drc.rpt

@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every run of abutting fill cut short of the first cell the ECO places
-set limit [[$db findMaster AO31x2_ASAP7_75t_L] getWidth]
+# every run of abutting fill cut short of the cell that the stage must place (FILL_SHORT_MASTER)
+set limit [[$db findMaster $::env(FILL_SHORT_MASTER)] getWidth]
 set removed 0
 set longest 0
 dict for {y cells} $rows {
