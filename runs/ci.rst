@@ -114,3 +114,7 @@ same clamp checks on sources that differ from release 1.1's only in the transmit
 CI passed from a clean clone of commit be58fc4, the release commit of 1.4, on a quiet machine in 1,129 s (run ci22),
 with the same nine lines, the release 1.1 line now naming its lock and design checks alone.
 CI then passed from a clean clone of commit 4e6b00f, which records ci22, in 1,110 s (run ci23).
+CI passed from a clean clone of commit 8d9b83a, which lists what the idle stage leaves unchecked, in 1,270 s (run
+ci24), and from a clean clone of commit 01e0c04, which shares one fill-cutting case script between the clamp and
+spare stages, in 1,240 s (run ci25), each with an empty home folder and the same nine lines. In ci25 the partition's release
+1.4 design and bench checks took 27 s and 61 s.
