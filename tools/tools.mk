@@ -69,12 +69,15 @@ endef
 space := $(subst ,, )
 comma := ,
 
+# the simulator's seed for the testbench's random choices; 1 unless a target sets another
+SIM_SEED := 1
+
 # the testbench in the four-state simulator, one run a plusarg set, from the root
 # $(call simulate,file lists,other files,top,runs,folder)
 define simulate
 mkdir -p $(5)
 for run in $(4); do \
-  $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed 1 $$(echo $$run | tr ',' ' ') \
+  $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed $(SIM_SEED) $$(echo $$run | tr ',' ' ') \
     > $(5)/$$run.log 2>&1 || { echo "fail: $$run"; tail -5 $(5)/$$run.log; exit 1; }; \
   grep -qx 'BENCH PASS' $(5)/$$run.log && ! grep -q 'BENCH FAIL' $(5)/$$run.log || { echo "fail: $$run"; tail -5 $(5)/$$run.log; exit 1; }; \
   echo "pass: $$run"; \
@@ -95,4 +98,4 @@ tool-versions:
 
 # one run of the testbench in the four-state simulator, its status returned unjudged, for runs that must fail
 # $(call simulate_run,file lists,other files,top,run,log)
-simulate_run = $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed 1 $$(echo $(4) | tr ',' ' ') > $(5) 2>&1
+simulate_run = $(SIM) sim $(foreach list,$(1),-f $(list)) $(2) --top $(3) --seed $(SIM_SEED) $$(echo $(4) | tr ',' ' ') > $(5) 2>&1
