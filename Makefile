@@ -150,6 +150,8 @@ ci: tools-present
 	signoff run signoff/$(PORT)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(PORT)_idle_function
 	signoff run signoff/$(TOP)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(TOP)_idle_function
 	@echo "ci: release 1.4 sign-off checks $(IDLE_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
+	$(MAKE) idle-bench-cases idle-bench-seeds idle-fault-cases
+	@echo "ci: release 1.4 idle runs passed with seeds $(IDLE_SEEDS), and refused the release 1.3 rtl and each fault of $(IDLE_FAULTS)"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -275,7 +277,8 @@ signoff:
 	  tail -n 1 build/signoff_$${first#*:}.log build/signoff_$${second#*:}.log; \
 	done; \
 	$(MAKE) spare-distance spare-distance-cases SPARE_MAP_PORT_DIR=$(PORT_IDLE_DIR) || status=1; \
-	$(MAKE) eco-spare-cases eco-idle-cases spare-distance-used-cases idle-bench idle-bench-cases changed-slack || status=1; \
+	$(MAKE) eco-spare-cases eco-idle-cases spare-distance-used-cases idle-bench idle-bench-cases idle-bench-seeds \
+	  idle-fault-cases changed-slack || status=1; \
 	$(MAKE) -k reports report-cases $(IDLE_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-cases || status=1; \

@@ -23,11 +23,37 @@ On the release 1.3 RTL the run fails at its first check (``make idle-bench-cases
 
     idle: cycle 20: port 0 tx_code lane 0 is 0 in reset, wanted 512
 
-Seven more faults were each put by hand into a copy of the 1.4 RTL and seen to fail the ``idle`` run with their own
-message: code 0 in reset, stage 5 left at 0, stage 5 not gated after the reset, the first codes a cycle late,
-``ec_code`` not 0 in reset, one port's soft reset reaching another, and ``axi_rst_n`` idling a port. These copies are
-not kept. The four-state simulator passed all 14 runs (``make idle-bench``, the release 1.0 list with ``clamp``,
-``idle`` and ``clamp_idle``).
+Ten faults put into copies of the 1.4 RTL are kept as cases (``tests/cases/tx_idle_faults.txt``, ``make
+idle-fault-cases``, run if1), and the ``idle`` run refuses each with its own message:
+
+==================  ==================================================================================================
+fault               first idle message
+==================  ==================================================================================================
+value_511           cycle 20: port 0 tx_code lane 0 is 511 in reset, wanted 512
+stage6_zero         cycle 20: port 0 tx_code lane 0 is 0 in reset, wanted 512
+stage5_zero         cycle 100: port 0 tx_code lane 0 is 0 in cycle 1 after the reset ended, wanted 512
+lane3_zero          cycle 20: port 0 tx_code lane 3 is 0 in reset, wanted 512
+ec_set              cycle 20: port 0 ec_code is 0xffffffff while idle, wanted 0
+stage5_reset_only   cycle 101: port 0 tx_code lane 0 is 100 in cycle 2 after the reset ended, wanted 512
+soft_reset_missed   cycle 446: port 0 tx_code lane 0 is 511 in reset, wanted 512
+axi_resets_port     cycle 766: port 0 tx_code lane 0 is 512 with axi_rst_n alone, wanted 511 or 640
+first_codes_late    cycle 105: port 0 first tx_code lane 0 is 512, wanted 100
+soft_reset_shared   cycle 446: port 1 codes left the model beside the soft reset 0x1
+==================  ==================================================================================================
+
+``scripts/fault_edit.py`` puts each fault in and stops where the old text is not in the file exactly once; the same
+target sees it refuse text that is absent, text that stands seven times and a case that is not listed. Run once with
+``IDLE_FAULTS`` set to a table whose only fault changed a comment, the target failed ("fault comment_only passed the
+idle checks"), and once more on a table whose expected message did not match the log; the script also refused a
+table with an unknown line and a case without old text. The ten take in, as new edits, the seven kinds of fault first
+tried for release 1.4 in copies that were not kept: code 0 in reset, stage 5 left at 0, stage 5 not gated after the
+reset, the first codes a cycle late, ``ec_code`` not 0, one port's soft reset reaching another, and ``axi_rst_n``
+idling a port.
+
+The four-state simulator passed all 14 runs (``make idle-bench``, the release 1.0 list with ``clamp``, ``idle`` and
+``clamp_idle``). ``make idle-bench-seeds`` (run is1) runs ``idle`` and ``clamp_idle`` again with the simulator's seeds 2
+to 9, which change the random symbols (the clamp counts differ from seed to seed), and all 16 runs passed. Both
+targets take about ten seconds and run in CI.
 
 Gate change and spares
 ----------------------
@@ -208,8 +234,9 @@ Every other gate kind stays within 19.44 um. This is listed in ``signoff/pending
 Not checked
 -----------
 
-- Overlapping resets, several soft resets at once and other seeds are not run by the idle checks.
-- The faults put by hand into the RTL to see the idle checks fail are not kept as cases.
+- Overlapping resets (a soft reset across the end of ``rst_n``) and several ports' soft resets at once are not run by the
+  idle checks. Other seeds are run outside the sign-off only (``make idle-bench-seeds``), and the sign-off's own bench
+  keeps seed 1.
 - The stage's slack figures come from the router's timer, the table above from the sign-off's.
 - The distance check takes a spare whose inputs left the tie net for no net as free, and it does not read special
   nets.
