@@ -223,6 +223,11 @@ comparison stops the stage), a special shape laid over a signal wire (a rule vio
 uncertainty at the stage 5 registers (the change's timing rule). The rule check's missing count and a routed net left
 without wire guard the router's own output, which no input of the stage sets, so they have no case.
 
+The distance check stops where an input of a free spare is on no net, which it took for free before. Its case
+(``input_open`` in ``make spare-distance-cases``) takes the first spare input off the first tie net of the release
+1.3 partition and is refused with "1 inputs of free spares on no net in ..., first spare_c00_aoi22/A1". The spare
+maps of both levels came out as before apart from one sentence that says so (run sd2).
+
 Spares left
 -----------
 
@@ -238,8 +243,7 @@ Not checked
   idle checks. Other seeds are run outside the sign-off only (``make idle-bench-seeds``), and the sign-off's own bench
   keeps seed 1.
 - The stage's slack figures come from the router's timer, the table above from the sign-off's.
-- The distance check takes a spare whose inputs left the tie net for no net as free, and it does not read special
-  nets.
+- The distance check does not read special nets, so a spare's supply pins are not checked there.
 - The spare stage knows only instance and net sources in the router's violation report. A violation at a spare's
   open output pin would stop it with the message for a violation away from the spares. It moves only the cells that
   the router names, and a start whose ground net had lost its special mark went through it unstopped.

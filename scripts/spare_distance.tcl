@@ -25,9 +25,10 @@ proc is_register {master} {
   return 0
 }
 
-# cell sizes in um and output pins
+# cell sizes in um, output and input pins
 set sizes {}
 set outputs {}
+set inputs {}
 foreach lef $lefs {
   set handle [open $lef]
   set macro {}
@@ -47,6 +48,8 @@ foreach lef $lefs {
       set pin {}
     } elseif {$pin ne {} && [regexp {^\s*DIRECTION\s+OUTPUT\M} $line]} {
       dict lappend outputs $macro $pin
+    } elseif {$pin ne {} && [regexp {^\s*DIRECTION\s+INPUT\M} $line]} {
+      dict lappend inputs $macro $pin
     }
   }
   close $handle
@@ -291,6 +294,29 @@ dict for {name member} $members {
   }
 }
 
+# every input of a free spare on its cluster's tie nets
+# A free spare with an input on no net would float once built, and its distance would count a cell that can't serve.
+set floating {}
+dict for {name member} $members {
+  if {[is_tie_cell $name] || [dict exists $used $name]} continue
+  set master [lindex $member 1]
+  if {![dict exists $inputs $master]} {
+    error "no input pin of $master in [join $lefs {, }]"
+  }
+  set pins {}
+  if {[dict exists $connections $name]} {
+    set pins [lmap connection [dict get $connections $name] { lindex $connection 0 }]
+  }
+  foreach pin [dict get $inputs $master] {
+    if {$pin ni $pins} {
+      lappend floating "[string map {\\ {}} $name]/$pin"
+    }
+  }
+}
+if {$floating ne {}} {
+  error "[llength $floating] inputs of free spares on no net in $def, first [lindex $floating 0]"
+}
+
 # spare kinds by master, the kit's LVT suffix dropped
 # Any other flavour keeps its suffix, so that it shows as a kind of its own.
 proc kind {master} {
@@ -445,7 +471,8 @@ lappend lines "The layout of $level ([file tail $def]) contains [dict size $clus
   that kind (Manhattan distance). The spare flop's distance is reported, not judged." ""
 lappend lines "A spare cell is in use when any of its pins is on a net other than its cluster's tie nets\
   (``$spare_prefix<NN>_low<part>``) or its output drives a net. A spare in use can no longer serve a fix, so the\
-  distances and the result count free spares alone. Of the $spares spare cells, $used_spares are in use." ""
+  distances and the result count free spares alone. Of the $spares spare cells, $used_spares are in use. Every input\
+  of each free spare is on its cluster's tie nets, since the check stops on one that is on no net." ""
 
 lappend lines "Kinds" "-----" ""
 lappend lines "Kinds are the masters without the kit's ``_ASAP7_75t_L`` suffix. Distances are in um, and the register and\

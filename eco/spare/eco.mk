@@ -92,12 +92,12 @@ spare-distance: $(SPARE_MAP_PORT_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(POR
 	  $(TOP_SPARE_DIR)/spare_distance.rst $(SPARE_TOP_GDS_LEFS)
 
 # the partition with its busiest cluster taken out, with only that cluster's INVx1 taken out, with a figure below its
-# largest distance, and without spares
+# largest distance, without spares, and with a free spare's input taken off its tie net
 SPARE_CASE_DIR := build/spare_cases
 SPARE_CASE_DISTANCE := 5
 
 spare-distance-cases: $(PORT_SPARE_DIR)/final.def $(PORT_VT_DIR)/final.def scripts/spare_distance.tcl eco/common.tcl \
-  tests/cases/spare_distance_cluster_removed.tcl
+  tests/cases/spare_distance_cluster_removed.tcl tests/cases/spare_distance_input_open.tcl
 	rm -rf $(SPARE_CASE_DIR)
 	mkdir -p $(SPARE_CASE_DIR)
 	tclsh scripts/spare_distance.tcl $(PORT) $(PORT_SPARE_DIR)/final.def $(SPARE_DISTANCE) \
@@ -122,6 +122,12 @@ spare-distance-cases: $(PORT_SPARE_DIR)/final.def $(PORT_VT_DIR)/final.def scrip
 	! tclsh scripts/spare_distance.tcl $(PORT) $(PORT_VT_DIR)/final.def $(SPARE_DISTANCE) \
 	  $(SPARE_CASE_DIR)/no_spares.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/no_spares.log 2>&1
 	grep -F 'no spare clusters (spare_c<NN>_*) in $(PORT_VT_DIR)/final.def' $(SPARE_CASE_DIR)/no_spares.log
+	tclsh tests/cases/spare_distance_input_open.tcl $(PORT_SPARE_DIR)/final.def $(SPARE_CASE_DIR)/input_open.def
+	! tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_CASE_DIR)/input_open.def $(SPARE_DISTANCE) \
+	  $(SPARE_CASE_DIR)/input_open.rst $(VT_GDS_LEFS) > $(SPARE_CASE_DIR)/input_open.log 2>&1
+	grep -E '^1 inputs of free spares on no net in $(SPARE_CASE_DIR)/input_open.def, first spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+$$' \
+	  $(SPARE_CASE_DIR)/input_open.log
+	test ! -e $(SPARE_CASE_DIR)/input_open.rst
 
 # both levels with the spare cells highlighted and numbered as in the spare maps
 SPARE_MARK := MARK='spare_c*' MARK_LABEL='^spare_c([0-9]+)_' FLAVOURS="$(ALL_FLAVOURS)"
