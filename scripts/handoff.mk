@@ -81,10 +81,7 @@ handoff:
 # the spare map of each level
 # A map whose kinds miss SPARE_DISTANCE is still handed off, with the miss in its table, because the distance is
 # judged by spare-distance and its misses are listed as pending. Any other failure stops the hand-off.
-spare_map = tclsh scripts/spare_distance.tcl $(1) $(2) $(SPARE_DISTANCE) $(HANDOFF_DIR)/$(1).spare_map.rst $(3) \
-  > $(HANDOFF_WORK)/$(1).spare_map.log 2>&1 \
-  || { grep -E '^fail: ' $(HANDOFF_WORK)/$(1).spare_map.log && test -s $(HANDOFF_DIR)/$(1).spare_map.rst; } \
-  || { cat $(HANDOFF_WORK)/$(1).spare_map.log; exit 1; }
+spare_map = $(call spare_distance_map,$(1),$(2),$(HANDOFF_DIR)/$(1).spare_map.rst,$(HANDOFF_WORK)/$(1).spare_map.log,$(3))
 
 handoff-spares:
 	$(call spare_map,$(PORT),$(HANDOFF_PORT_DIR)/final.def,$(VT_GDS_LEFS))

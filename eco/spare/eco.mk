@@ -84,6 +84,12 @@ SPARE_DISTANCE := 20
 # A later release that keeps the spare cells names its partition's folder in SPARE_MAP_PORT_DIR.
 SPARE_MAP_PORT_DIR ?= $(PORT_SPARE_DIR)
 
+# the check on one level where its map is wanted even with distance misses: it may end in its 'fail:' lines, which
+# are its result, having written the map, but in no other failure
+# $(call spare_distance_map,level,layout,map,log,lef files)
+spare_distance_map = tclsh scripts/spare_distance.tcl $(1) $(2) $(SPARE_DISTANCE) $(3) $(5) > $(4) 2>&1 \
+  || { grep -E '^fail: ' $(4) && test -s $(3); } || { cat $(4); exit 1; }
+
 spare-distance: $(SPARE_MAP_PORT_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(PORT_SPARE_DIR)/$(PORT).lef \
   scripts/spare_distance.tcl eco/common.tcl
 	tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_MAP_PORT_DIR)/final.def $(SPARE_DISTANCE) \

@@ -8,9 +8,7 @@ spare-distance-used-cases: $(PORT_IDLE_DIR)/final.def $(PORT_IDLE_DIR)/final.v $
   scripts/spare_distance.tcl eco/common.tcl $(SPARE_USED_CASES)
 	rm -rf $(SPARE_USED_CASE_DIR)
 	mkdir -p $(SPARE_USED_CASE_DIR)
-	tclsh scripts/spare_distance.tcl $(PORT) $(PORT_IDLE_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(SPARE_USED_CASE_DIR)/idle.rst $(VT_GDS_LEFS) > $(SPARE_USED_CASE_DIR)/idle.log 2>&1 \
-	  || grep -q '^fail: ' $(SPARE_USED_CASE_DIR)/idle.log || { cat $(SPARE_USED_CASE_DIR)/idle.log; exit 1; }
+	$(call spare_distance_map,$(PORT),$(PORT_IDLE_DIR)/final.def,$(SPARE_USED_CASE_DIR)/idle.rst,$(SPARE_USED_CASE_DIR)/idle.log,$(VT_GDS_LEFS))
 	grep -E '^(spare distance|fail:)' $(SPARE_USED_CASE_DIR)/idle.log
 	tclsh tests/cases/spare_distance_used_count.tcl $(PORT_IDLE_DIR)/final.v $(SPARE_USED_CASE_DIR)/idle.rst \
 	  $(SPARE_USED_CASE_DIR)/idle.log
