@@ -25,6 +25,18 @@ proc read_start {} {
   set ::block [ord::get_db_block]
   set ::db [ord::get_db]
   set ::dbu [$::block getDbUnitsPerMicron]
+  # a supply net without its special mark would be held and compared as a signal net, and its wiring left unjudged
+  set supplies 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {![$net isSpecial]} {
+      error "supply net [$net getName] is not special in $::env(START_DB)"
+    }
+    incr supplies
+  }
+  if {$supplies == 0} {
+    error "no supply nets in $::env(START_DB)"
+  }
   foreach lef $::cell_lefs {
     if {[$::db findLib [file rootname [file tail $lef]]] eq "NULL"} {
       read_lef -library $lef

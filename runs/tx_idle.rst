@@ -228,6 +228,12 @@ The distance check stops where an input of a free spare is on no net, which it t
 1.3 partition and is refused with "1 inputs of free spares on no net in ..., first spare_c00_aoi22/A1". The spare
 maps of both levels came out as before apart from one sentence that says so (run sd2).
 
+The stages that read their start through ``eco/common.tcl`` (the swap, spare and idle stages) now stop where a supply
+net of the start has lost its special mark, which the spare stage had let through. Its case (``supply_plain`` in
+``make eco-spare-cases``) clears the mark of VSS in the release 1.2 partition and is refused with "supply net VSS is
+not special in ...". The swap, spare and idle stages of the partition and the swap and spare stages of the top, run
+again with the check (run rb1), wrote DEF, netlist and SPEF equal byte for byte to those that the sign-offs judged.
+
 Spares left
 -----------
 
@@ -245,8 +251,8 @@ Not checked
 - The stage's slack figures come from the router's timer, the table above from the sign-off's.
 - The distance check does not read special nets, so a spare's supply pins are not checked there.
 - The spare stage knows only instance and net sources in the router's violation report. A violation at a spare's
-  open output pin would stop it with the message for a violation away from the spares. It moves only the cells that
-  the router names, and a start whose ground net had lost its special mark went through it unstopped.
+  open output pin would stop it with the message for a violation away from the spares. No layout here gave the
+  router's report such a source, so that branch is not added. It moves only the cells that the router names.
 - The spare stage's failed-route case is provoked by a blocked report path, not by a fault in the layout.
 - The insertion report's spare case always reads the release 1.3 partition. A working flop with every input tied and
   a clock would fail there as a clocked spare, and none exists in releases 1.2 to 1.4.

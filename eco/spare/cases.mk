@@ -55,6 +55,8 @@ eco-spare-cases:
 	$(call spare_stage_stop,sites_covered,$(SPARE_STAGE_CASE_DIR)/sites_covered/start.odb,$(PORT_VT_DIR)/final.spef,tie nets not routed clean after 5 attempts)
 	$(call spare_stage_start,open_net,tests/cases/eco_stage_open_net.tcl)
 	$(call spare_stage_stop,open_net,$(SPARE_STAGE_CASE_DIR)/open_net/start.odb,$(PORT_VT_DIR)/final.spef,1 held nets changed in routing)
+	$(call spare_stage_start,supply_plain,tests/cases/eco_start_supply_plain.tcl)
+	$(call spare_stage_stop,supply_plain,$(SPARE_STAGE_CASE_DIR)/supply_plain/start.odb,$(PORT_VT_DIR)/final.spef,supply net VSS is not special in .*/supply_plain/start.odb)
 	$(call spare_stage_folder,spef_unit)
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1 FF/' $(PORT_VT_DIR)/final.spef > $(SPARE_STAGE_CASE_DIR)/spef_unit/start.spef
 	grep -qx '\*C_UNIT 1 FF' $(SPARE_STAGE_CASE_DIR)/spef_unit/start.spef
