@@ -276,7 +276,8 @@ signoff:
 	  wait $$! || status=1; \
 	  tail -n 1 build/signoff_$${first#*:}.log build/signoff_$${second#*:}.log; \
 	done; \
-	$(MAKE) spare-distance spare-distance-cases SPARE_MAP_PORT_DIR=$(PORT_IDLE_DIR) || status=1; \
+	$(MAKE) spare-distance SPARE_MAP_PORT_DIR=$(PORT_IDLE_DIR) || status=1; \
+	$(MAKE) spare-distance-cases || status=1; \
 	$(MAKE) eco-spare-cases eco-idle-cases spare-distance-used-cases idle-bench idle-bench-cases idle-bench-seeds \
 	  idle-fault-cases changed-slack || status=1; \
 	$(MAKE) -k reports report-cases $(IDLE_REPORT_VARS) || status=1; \

@@ -79,6 +79,7 @@ reports-spare:
 .PHONY: reports-spare
 
 # every register of both levels within SPARE_DISTANCE um of a spare of each kind, with the spare map of each level
+# Both levels are judged even where the first fails.
 SPARE_DISTANCE := 20
 
 # A later release that keeps the spare cells names its partition's folder in SPARE_MAP_PORT_DIR.
@@ -92,10 +93,12 @@ spare_distance_map = tclsh scripts/spare_distance.tcl $(1) $(2) $(SPARE_DISTANCE
 
 spare-distance: $(SPARE_MAP_PORT_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(PORT_SPARE_DIR)/$(PORT).lef \
   scripts/spare_distance.tcl eco/common.tcl
+	status=0; \
 	tclsh scripts/spare_distance.tcl $(PORT) $(SPARE_MAP_PORT_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(SPARE_MAP_PORT_DIR)/spare_distance.rst $(VT_GDS_LEFS)
+	  $(SPARE_MAP_PORT_DIR)/spare_distance.rst $(VT_GDS_LEFS) || status=1; \
 	tclsh scripts/spare_distance.tcl $(TOP) $(TOP_SPARE_DIR)/final.def $(SPARE_DISTANCE) \
-	  $(TOP_SPARE_DIR)/spare_distance.rst $(SPARE_TOP_GDS_LEFS)
+	  $(TOP_SPARE_DIR)/spare_distance.rst $(SPARE_TOP_GDS_LEFS) || status=1; \
+	exit $$status
 
 # the partition with its busiest cluster taken out, with only that cluster's INVx1 taken out, with a figure below its
 # largest distance, without spares, and with a free spare's input taken off its tie net
