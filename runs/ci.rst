@@ -118,3 +118,12 @@ CI passed from a clean clone of commit 8d9b83a, which lists what the idle stage 
 ci24), and from a clean clone of commit 01e0c04, which shares one fill-cutting case script between the clamp and
 spare stages, in 1,240 s (run ci25), each with an empty home folder and the same nine lines. In ci25 the partition's release
 1.4 design and bench checks took 27 s and 61 s.
+
+From commit 2761f25 CI also runs the idle checks' cases of release 1.4: the run on the release 1.3 RTL, the idle runs
+with the simulator's seeds 2 to 9 and the ten faults of ``tests/cases/tx_idle_faults.txt``, in about ten seconds. CI
+passed from a clean clone of commit 652bf06, which also adds the supply check of the ECO stages and the open-input
+check of the spare distance, in 1,352 s (run ci26), with a tenth line::
+
+    ci: release 1.4 idle runs passed with seeds 2 3 4 5 6 7 8 9, and refused the release 1.3 rtl and each fault of tests/cases/tx_idle_faults.txt
+
+The partition sign-offs of the clean rebuild ms7 shared the machine during ci26.

@@ -164,3 +164,56 @@ status 0: the distance check, its three cases, the project's reports on the rele
 passed with every bad case refused. The insertion report counted 312 spare flops off the tree at each corner. The
 tables ``runs/cross_clock.rst``, ``runs/flat_timing.rst`` and ``runs/insertion.rst`` now hold run ms6; against release
 1.2 (vr1) they moved by 0.1 ps at most.
+
+Clean rebuild of release 1.4 (run ms7)
+--------------------------------------
+
+``make signoff REPORT_RUN=ms7 HANDOFF_RUN=ms7`` ran in a clean clone of commit 01e0c04, beside the project's usual
+place, with an empty build folder, and ended after 13,053 s. CI run ci26, five ECO stage runs into scratch folders
+(rb1) and ``make eco-spare-cases`` shared the machine for part of it. It rebuilt release 1.0 from the RTL to GDS at
+both levels, the clamp ECO of release 1.1, the flavour swap of release 1.2, the spare cells of release 1.3 and the
+idle code of release 1.4, in about 13 minutes, and then ran the sign-off on all ten configurations, the distance
+check, the stages' cases, the project's reports on the release 1.4 layouts and the hand-off::
+
+    SIGNOFF PASS aec_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_idle: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF OPEN aec_top_vt (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_idle: 31 passed; not applicable: antenna, rebuilt, faults
+    spare distance aec_port: 4402 registers, 35 clusters, 420 spares, 13 used, 74 ties, figure 20 um
+    fail: 33 registers of aec_port beyond 20 um of a spare AOI22x1, the furthest u_symbols.history[24]$_DFF_P_ at 24.38 um
+    fail: 46 registers of aec_port beyond 20 um of a spare OAI21x1, the furthest u_codes.tx_code[2]$_DFF_P_ at 24.27 um
+    changed slack: 8 endpoints, 6 modes and corners, largest setup loss 108.5 ps, largest hold loss 0.0 ps
+    flat timing func SS, aec_top with 4 partitions: worst setup 0.0 ps, worst hold 25.4 ps, between registers 0.0 and 25.4 ps, at ports 12.2 and 87.1 ps
+    flat timing func FF, aec_top with 4 partitions: worst setup 189.1 ps, worst hold 9.3 ps, between registers 189.1 and 9.3 ps, at ports 206.7 and 43.9 ps
+    flat timing shift SS, aec_top with 4 partitions: worst setup 97.6 ps, worst hold 20.4 ps, between registers 4191.0 and 20.4 ps, at ports 97.6 and 61.2 ps
+    flat timing shift FF, aec_top with 4 partitions: worst setup 505.6 ps, worst hold 9.3 ps, between registers 4419.1 and 9.3 ps, at ports 505.6 and 24.6 ps
+    view check: 20 pin groups within 5 ps
+    view check: 14 pin groups within 5 ps
+    chip check: 3 port groups at SS and FF within 5 ps
+    manifest: 37 files, release 1.4, run ms7, commit 01e0c04
+
+Every file that the build folders of both levels hold for the five releases (DEF, netlist, SPEF and GDS, and the
+partition's LEF and Liberty views) equals that of the working build that the sign-offs ip2, it1, ip3 and it2 judged,
+byte for byte, and the 37 hand-off files equal those of run ih1; only the manifest differs, in its run and commit.
+Every lock check ran and passed, and every record check passed (20 to 23 items), so every recorded figure of the ten
+configurations came back the same. The frozen checks of release 1.4 passed 7 of 7 items (aec_port_idle) and 4 of 4
+(aec_top_idle). The one open sign-off item is still aec_top_vt's leakage goal, listed in ``signoff/pending``. The
+stages' cases, the idle bench and its case, the reports with their bad cases and the hand-off with its cases passed.
+
+Make exited with status 2, as the partition's spare distance misses 20 um on two kinds, which ``signoff/pending``
+lists. That miss also stopped make before the top's distance and before ``spare-distance-cases`` ran, because both
+stood in one make call and the partition's command came first. Commit 0158886 judges both levels in every case and
+runs the cases in a call of their own; run on the working build (run sd3), the top gave its pending 21.74 um XOR2
+figure and every case passed. The tables ``runs/cross_clock.rst``, ``runs/flat_timing.rst`` and
+``runs/insertion.rst`` now name run ms7, with the same figures as run ir1.
+
+The checks added after commit 01e0c04 (the idle faults and seeds, the supply check of the ECO stages, the open-input
+check of the distance) did not run in ms7. They ran on the working build as runs if1, is1, rb1, sd2 and sd3, and in
+CI run ci26.
+
