@@ -127,3 +127,5 @@ check of the spare distance, in 1,352 s (run ci26), with a tenth line::
     ci: release 1.4 idle runs passed with seeds 2 3 4 5 6 7 8 9, and refused the release 1.3 rtl and each fault of tests/cases/tx_idle_faults.txt
 
 The partition sign-offs of the clean rebuild ms7 shared the machine during ci26.
+CI passed from a clean clone of commit d6c9fff, which records the clean rebuild ms7, on a quiet machine in 1,060 s
+(run ci27), with the same ten lines.

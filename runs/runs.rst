@@ -125,6 +125,7 @@ rb1       fad72ad*    both         stages again: same bytes         -          -
 ci26      652bf06     both         the whole CI from a clean clone  -          -           -       -             -      -
 ms7       01e0c04     both         make signoff, 1.0 to 1.4         0          0           +9.1    -             0      75,437 um2
 sd3       0158886     both         distance, both levels; cases     -          -           -       -             -      -
+ci27      d6c9fff     both         the whole CI from a clean clone  -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1, the idle stage runs and the swap runs the worst slack is shown in parentheses; WNS counts only negative
@@ -150,7 +151,7 @@ Records:
 - ``vt_swap.rst``: vb1 to vb4, vt1 to vt6, sf5, sv1, sv2, vp1, vp2, vr1, vh1, vh2, rl5, rl6, vg1 and vg2, release 1.2; ``ci.rst``: ci12 and ci14
 - ``vt_swap.rst``: vc1 and vc2, the swap's count by change; ``spare.rst``: ss1, ss2, sp1 to sp3, st1, st2, sps1 and sps2, release 1.3; ``release.rst``: ms6; ``ci.rst``:
   ci16 to ci20
-- ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2, ir1, ih1, if1, is1, sd2 and rb1, release 1.4; ``release.rst``: ms7 and sd3; ``ci.rst``: ci21 to ci26
+- ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2, ir1, ih1, if1, is1, sd2 and rb1, release 1.4; ``release.rst``: ms7 and sd3; ``ci.rst``: ci21 to ci27
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 
