@@ -79,7 +79,6 @@ reports-spare:
 .PHONY: reports-spare
 
 # every register of both levels within SPARE_DISTANCE um of a spare of each kind, with the spare map of each level
-# Both levels are judged even where the first fails.
 SPARE_DISTANCE := 20
 
 # A later release that keeps the spare cells names its partition's folder in SPARE_MAP_PORT_DIR.
@@ -91,6 +90,7 @@ SPARE_MAP_PORT_DIR ?= $(PORT_SPARE_DIR)
 spare_distance_map = tclsh scripts/spare_distance.tcl $(1) $(2) $(SPARE_DISTANCE) $(3) $(5) > $(4) 2>&1 \
   || { grep -E '^fail: ' $(4) && test -s $(3); } || { cat $(4); exit 1; }
 
+# Both levels are judged even where the first fails.
 spare-distance: $(SPARE_MAP_PORT_DIR)/final.def $(TOP_SPARE_DIR)/final.def $(PORT_SPARE_DIR)/$(PORT).lef \
   scripts/spare_distance.tcl eco/common.tcl
 	status=0; \
