@@ -114,15 +114,17 @@ early: $(PORT_DIR)/place.def $(TOP_DIR)/place.def
 
 # the README's test command: function checks of both levels with coverage, the testbench in the four-state simulator,
 # the partition's flow through global placement with its equivalence and floorplan checks, the early constraint
-# checks of both levels, the lock and design checks of the release 1.1 to 1.3 configurations, and the function checks
-# of the release 1.4 configurations on their patched sources
+# checks of both levels, the lock and design checks of the release 1.1 to 1.4 configurations, and the function checks
+# of the release 1.5 configurations on their patched sources
 CI_CHECKS := lock,design,bench,mutants,coverage
-# The release 1.1 bench runs in make signoff alone, which keeps CI near 20 minutes. Release 1.4's bench runs the same
-# clamp checks on sources that differ from release 1.1's only in the transmit code's reset value.
+# The benches of releases 1.1 and 1.4 run in make signoff alone, which keeps CI near 20 minutes. Release 1.5's bench
+# runs their clamp and idle checks on sources that differ from release 1.4's only in the quarter reset's load and the
+# model's request timing.
 ECO_CI_CHECKS := lock,design
 VT_CI_CHECKS := lock,design
 SPARE_CI_CHECKS := lock,design
-IDLE_CI_CHECKS := lock,design,bench
+IDLE_CI_CHECKS := lock,design
+QUARTER_CI_CHECKS := lock,design,bench
 
 ci: tools-present
 	signoff run signoff/$(PORT).toml --only $(CI_CHECKS) --out build/ci/$(PORT)_function
@@ -149,9 +151,15 @@ ci: tools-present
 	$(MAKE) idle-sources
 	signoff run signoff/$(PORT)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(PORT)_idle_function
 	signoff run signoff/$(TOP)_idle.toml --only $(IDLE_CI_CHECKS) --out build/ci/$(TOP)_idle_function
-	@echo "ci: release 1.4 sign-off checks $(IDLE_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
+	@echo "ci: release 1.4 sign-off checks $(IDLE_CI_CHECKS) of $(PORT) and $(TOP) passed"
 	$(MAKE) idle-bench-cases idle-bench-seeds idle-fault-cases
 	@echo "ci: release 1.4 idle runs passed with seeds $(IDLE_SEEDS), and refused the release 1.3 rtl and each fault of $(IDLE_FAULTS)"
+	$(MAKE) quarter-sources
+	signoff run signoff/$(PORT)_quarter.toml --only $(QUARTER_CI_CHECKS) --out build/ci/$(PORT)_quarter_function
+	signoff run signoff/$(TOP)_quarter.toml --only $(QUARTER_CI_CHECKS) --out build/ci/$(TOP)_quarter_function
+	@echo "ci: release 1.5 sign-off checks $(QUARTER_CI_CHECKS) of $(PORT) and $(TOP) passed on the patched sources"
+	$(MAKE) quarter-bench-cases quarter-bench-seeds
+	@echo "ci: release 1.5 quarter runs passed with seeds $(QUARTER_SEEDS), and refused the release 1.4 rtl"
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -224,14 +232,15 @@ include eco/ec_clamp/eco.mk
 include eco/vt_swap/eco.mk
 include eco/spare/eco.mk
 include eco/tx_idle/eco.mk
+include eco/quarter_reset/eco.mk
 include eco/spare/cases.mk
 
-# the hand-off carries release 1.4, the idle transmit code made with the spares of release 1.3, whose top layout it
+# the hand-off carries release 1.5, the quarter reset's load made with the spares of release 1.3, whose top layout it
 # keeps
-RELEASE := 1.4
-HANDOFF_PORT_DIR := $(PORT_IDLE_DIR)
+RELEASE := 1.5
+HANDOFF_PORT_DIR := $(PORT_QUARTER_DIR)
 HANDOFF_TOP_DIR := $(TOP_SPARE_DIR)
-HANDOFF_TOP_GDS := $(TOP_IDLE_DIR)/final.gds
+HANDOFF_TOP_GDS := $(TOP_QUARTER_DIR)/final.gds
 HANDOFF_SPARES := yes
 HANDOFF_FLAVOURS := $(ALL_FLAVOURS)
 include scripts/handoff.mk
@@ -249,12 +258,13 @@ pictures: $(PORT_DIR)/final.def $(TOP_DIR)/final.def $(PORT_DIR)/$(PORT).lef
 	rm -f $(PICTURE_DIR)/*.png.log
 
 # every level from the sources to GDS, release 1.0, the clamp ECO of release 1.1, the flavour swap of release 1.2, the
-# spare cells of release 1.3 and the idle code of release 1.4, the sign-off command on all ten configurations, the
-# project's own reports on the current release's layouts, and its hand-off
+# spare cells of release 1.3, the idle code of release 1.4 and the quarter reset of release 1.5, the sign-off command on
+# all twelve configurations, the project's own reports on the current release's layouts, and its hand-off
 # Two sign-offs run side by side, and each top after its partition, whose report the top's levels check reads. Every
 # step runs even after a failure, so that one run shows every miss; the target fails at the end if any did.
 SIGNOFF_PAIRS := $(PORT):port_full,$(PORT)_eco:port_eco $(PORT)_vt:port_vt,$(PORT)_spare:port_spare \
-  $(PORT)_idle:port_idle,$(TOP):top_full $(TOP)_eco:top_eco,$(TOP)_vt:top_vt $(TOP)_spare:top_spare,$(TOP)_idle:top_idle
+  $(PORT)_idle:port_idle,$(PORT)_quarter:port_quarter $(TOP):top_full,$(TOP)_eco:top_eco \
+  $(TOP)_vt:top_vt,$(TOP)_spare:top_spare $(TOP)_idle:top_idle,$(TOP)_quarter:top_quarter
 
 signoff:
 	$(MAKE) gds-port abstract-port
@@ -267,6 +277,8 @@ signoff:
 	$(MAKE) eco-spare-top
 	$(MAKE) eco-idle-port eco-idle-views
 	$(MAKE) eco-idle-top
+	$(MAKE) eco-quarter-port eco-quarter-views
+	$(MAKE) eco-quarter-top
 	status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 	  first=$${pair%%,*}; second=$${pair#*,}; \
@@ -276,11 +288,12 @@ signoff:
 	  wait $$! || status=1; \
 	  tail -n 1 build/signoff_$${first#*:}.log build/signoff_$${second#*:}.log; \
 	done; \
-	$(MAKE) spare-distance SPARE_MAP_PORT_DIR=$(PORT_IDLE_DIR) || status=1; \
+	$(MAKE) spare-distance SPARE_MAP_PORT_DIR=$(PORT_QUARTER_DIR) || status=1; \
 	$(MAKE) spare-distance-cases || status=1; \
 	$(MAKE) eco-spare-cases eco-idle-cases spare-distance-used-cases idle-bench idle-bench-cases idle-bench-seeds \
-	  idle-fault-cases changed-slack || status=1; \
-	$(MAKE) -k reports report-cases $(IDLE_REPORT_VARS) || status=1; \
+	  idle-fault-cases changed-slack eco-quarter-cases quarter-bench quarter-bench-cases quarter-bench-seeds \
+	  quarter-slack || status=1; \
+	$(MAKE) -k reports report-cases $(QUARTER_REPORT_VARS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-cases || status=1; \
 	exit $$status
