@@ -76,7 +76,9 @@ the next (run record Top power grid), so the chip takes them from the report on 
 
 The chip divides ``clk_core`` for its ``clk_half`` logic with the same ``div_start`` pulse as the block. The residual
 and AXI4-Lite ports then see a ``clk_half`` of one phase on both sides of the boundary. A chip divider that started on a
-different core edge would sample these ports one core cycle off. The register port has no ``AWPROT`` or ``ARPROT``, and
+different core edge would sample these ports one core cycle off. The chip's divider must therefore load as the block's
+do: a flop captures ``div_start``, and the divider loads high at the next core edge, ``k + 1``, so that both sides keep
+the same half edges across a restart (Interface, Conventions). The register port has no ``AWPROT`` or ``ARPROT``, and
 the master's time-out must allow for a tap access, which is answered only after the port has applied it (Interface, Tap
 access).
 

@@ -18,6 +18,9 @@ common rising edge of ``clk_half`` and ``clk_quarter`` is then core edge ``k + 1
 every second core edge and ``clk_quarter`` at every fourth. These are the half edges and quarter edges below. Half edges
 and quarter edges always fall on core edges. ``div_start`` is sampled by one flop in the top and one in each partition,
 all fed from the ``div_start`` port with no register between them, so the four partitions and the top have one phase.
+When ``div_start`` comes again while a divided clock is already high in cycle ``k``, the divider loads high at ``k + 1``
+without an edge there, and that clock rises next at ``k + 3`` (``clk_half``) or ``k + 5`` (``clk_quarter``), in the new
+phase.
 
 Symbols carry two bits each, in Gray code:
 
@@ -96,13 +99,9 @@ valid for cycle ``e`` (see Far windows), else 0. ``y`` is exact in 28 bits. ``TX
 the partition holds them in cycle ``e + 3``. A register write at half edge ``H`` is held by the partition from cycle
 ``H + 1``, so codes seen from edge ``H + 3`` on use it.
 
-Release 1.0 clamped at -128, which left a replica that saturated at both ends with half a step of DC offset in the
-hybrid.
-
 While the port's datapath is in reset every lane of ``tx_code`` is 512, the transmit DAC's mid-scale, and every lane
 of ``ec_code`` is 0. After it leaves reset, the codes stay at these values until the codes of the first symbols sampled
-out of reset appear five edges later. Releases 1.0 to 1.3 gave transmit code 0 there, the DAC's most negative level,
-which drove a full negative DC level onto the line.
+out of reset appear five edges later.
 
 Residual port and adaptation
 ----------------------------
@@ -127,8 +126,9 @@ because the snapshots already in the regressor delay line were taken with the ol
 unspecified mix of old and new alignment.
 
 A residual sample that changes the taps first changes a code 10 cycles after the cycle in which it was driven: taps
-update at ``E + 4``, and the codes of the symbols sampled at ``E + 4`` appear at ``E + 9``. A sample taken at a half edge
-that is not a quarter edge changes nothing.
+update at ``E + 4``, and the codes of the symbols sampled at ``E + 4`` appear at ``E + 9``. A sample taken at a half
+edge that is not a quarter edge changes nothing. A sample taken at or before ``N``, the first edge of normal running
+after a datapath reset (Resets), is not used.
 
 After a port's datapath reset the taps are 0, the sign register is 0 (no update), and the regressor registers hold zeros,
 which read as code 00 with invalid spans.
@@ -143,10 +143,11 @@ out of reset (edge ``c = 0``). Word ``w`` holds symbols ``32w`` to ``32w + 31``,
 ``floor(w/2) mod 64``, at core edge ``8w + 9``.
 
 The span of window ``w`` in cycle ``c`` holds symbols ``s`` to ``s + F + 2`` with ``s = 4c - D - F + 1``. It is valid
-(``a_w = 1``) when ``FAR_EN`` of the window was set and ``s >= 0``, both as seen by the top four cycles earlier, in cycle
-``c - 4``. ``D_w`` and ``FAR_EN`` written at half edge ``H`` therefore apply to the spans of cycles ``H + 5`` and later,
-with no gap: a changed delay or a newly enabled window reads the bank at once. A window that is disabled contributes
-zero from cycle ``H + 5`` on.
+(``a_w = 1``) when ``FAR_EN`` of the window was set and ``s >= 0``, both as seen by the top four cycles earlier, in
+cycle ``c - 4``, and ``c`` is not ``N``, the first cycle after a datapath reset of the port (Resets). ``D_w`` and
+``FAR_EN`` written at half edge ``H`` therefore apply to the spans of cycles ``H + 5`` and later, with no gap: a changed
+delay or a newly enabled window reads the bank at once. A window that is disabled contributes zero from cycle ``H + 5``
+on.
 
 The delay range follows from the read timing. A pair of words is read at core edge ``c - 2`` for the first cycle ``c``
 that needs it, and the second word of the pair must have been written at least one edge earlier, which gives
@@ -175,22 +176,25 @@ base + 0x00C    LMS          RW      3:0 MU_SHIFT; 14:8 LMS_DELAY; 26:16 DEAD_ZO
 base + 0x010    EC_SCALE     RW      3:0 EC_SHIFT                                                        0
 base + 0x014    TX_LEVEL_L   RW      9:0 code of level -3 (symbol 00); 25:16 code of level -1 (01)       128, 384
 base + 0x018    TX_LEVEL_H   RW      9:0 code of level +1 (symbol 11); 25:16 code of level +3 (10)       640, 896
-base + 0x01C    SAVE_CTRL    W       1 save, 2 restore, 4 clear PARITY_ERROR (reads as 0)                -
+base + 0x01C    SAVE_CTRL    W       the word's value: 1 save, 2 restore, 4 clear PARITY_ERROR, any      -
+                                        other value refused (reads as 0)
 base + 0x020    SAVE_STATUS  R       0 BUSY; 1 SAVE_VALID; 2 PARITY_ERROR                                0
 base + 0x100    TAP k        RW      19:0 tap ``k`` (0 to 15 near, 16 to 27 far 0, 28 to 39 far 1)       0
 ==============  ===========  ======  ==================================================================  ============
 
-Unlisted bits read as 0 and are ignored on write. A tap reads sign-extended to 32 bits.
+Unlisted bits read as 0 and are ignored on write, except in SAVE_CTRL, whose whole word is compared. A tap reads
+sign-extended to 32 bits. An address that is not a multiple of 4 is outside the map.
 
 AXI4-Lite behaviour
 -------------------
 
 The slave serves one transaction at a time. When it is idle and samples ``AWVALID`` and ``WVALID`` both high at a half
-edge, it raises ``AWREADY`` and ``WREADY`` together for the next half cycle. The half edge at which they are taken is the
-handshake edge ``H``. Otherwise, when idle and ``ARVALID`` is high, it raises ``ARREADY`` for the next half cycle, with
-the handshake at ``H``. A write and a read presented together are served write first. A register write takes effect at
-``H``. The response (``BVALID`` or ``RVALID``) rises at ``H`` for every access that does not wait for a port, and is held
-until taken. The slave is idle again from the half edge at which the response is taken.
+edge, it raises ``AWREADY`` and ``WREADY`` together for the next half cycle. The half edge at which they are taken is
+the handshake edge ``H``. Otherwise, when idle and ``ARVALID`` is high, it raises ``ARREADY`` for the next half cycle,
+with the handshake at ``H``. A write and a read presented together are served write first. A register write takes effect
+at ``H``. The response (``BVALID`` or ``RVALID``) rises at ``H`` for every access that does not wait for a port, and is
+held until taken. The slave is idle again from the half edge at which the response is taken, and a request sampled at
+that half edge is served at once.
 
 Outcomes, each answered with SLVERR and with no change made:
 
@@ -209,9 +213,9 @@ Tap access
 
 An accepted tap write whose handshake is at ``H`` is applied at the first quarter edge ``Q`` at or after ``H + 3``. It
 replaces the update that the LMS would have made to that tap at ``Q``. An accepted tap read returns the value that the
-tap holds after ``Q``. The response comes when the port has answered, a few cycles after ``Q``. If the port's
-``port_ready`` falls before it answers, the access is answered with SLVERR, and a write may or may not have been applied.
-A tap write is applied whatever the group's ``ADAPT`` and ``FAR_EN`` bits, since the group's clock gate opens for it.
+tap holds after ``Q``. The response rises at core edge ``Q + 4``. If the port's ``port_ready`` falls before it answers,
+the access is answered with SLVERR, and a write may or may not have been applied. A tap write is applied whatever the
+group's ``ADAPT`` and ``FAR_EN`` bits, since the group's clock gate opens for it.
 
 Save and restore
 ----------------
@@ -229,37 +233,44 @@ and BUSY cleared at core edge ``H + TAPS + 3``, and no tap is written. Otherwise
 at quarter edge ``Q0 + 8k``, where ``Q0`` is the first quarter edge at or after ``H + TAPS + 7``, each write replacing
 that tap's LMS update as for a tap write. BUSY is cleared at core edge ``Q0 + 8(TAPS - 1) + 2``.
 
-When ``port_ready`` falls during a save or restore, the operation stops at once, BUSY is cleared, and the remaining taps
-are neither read nor written. A stopped save leaves SAVE_VALID at 0. SAVE_VALID is also cleared by ``rst_n``, but not by
-the port's soft reset. PARITY_ERROR is sticky until a SAVE_CTRL write of 4 or ``rst_n``. BUSY, SAVE_VALID and PARITY_ERROR belong to the
-datapath side and are not changed by ``axi_rst_n``.
+When ``port_ready`` falls during a save or restore, the operation stops. BUSY is cleared at the core edge after
+``port_ready`` falls (at ``B + 3`` under ``rst_n``), and the remaining taps are neither read nor written. A save
+completes only if ``port_ready`` is still high in the cycle before its end edge. A stopped save leaves SAVE_VALID at 0.
+SAVE_VALID is also cleared by ``rst_n``, but not by the port's soft reset. PARITY_ERROR is sticky until a SAVE_CTRL
+write of 4 or ``rst_n``. BUSY, SAVE_VALID and PARITY_ERROR belong to the datapath side and are not changed by
+``axi_rst_n``.
 
 Resets
 ------
 
 Every reset is applied and released through synchronizers built from ordinary flops, so it changes only at clock edges.
 
-``rst_n`` resets the datapath of all four partitions and the top's history, address and save logic. If ``B`` is the first
-core edge that samples it low, every datapath register is cleared at ``B + 3`` and ``port_ready`` falls at ``B + 3``. If
-``A`` is the first core edge that samples it high again, the datapath runs normally from edge ``A + 3``, which is history
-edge ``c = 0``. The register values are kept.
+``rst_n`` resets the datapath of all four partitions and the top's history, address and save logic. If ``B`` is the
+first core edge that samples it low, every datapath register is cleared at ``B + 3``. If ``A`` is the first core edge
+that samples it high again, the datapath runs normally from edge ``A + 3``, which is history edge ``c = 0``. The
+register values are kept.
 
-The soft reset bit of port ``p``, written at half edge ``H``, clears that partition's datapath at ``H + 3`` and releases
-it at ``H + 3`` after the bit is written back to 0. The dividers, the top's history of that port and its SAVE_VALID keep
-running and keep their values.
+The soft reset bit of port ``p``, written to 1 at half edge ``H``, clears that partition's datapath at ``H + 3``.
+Written back to 0 at half edge ``H'``, it lets the datapath run normally from edge ``H' + 3``. The dividers, the top's
+history of that port and its SAVE_VALID keep running and keep their values.
 
-In a partition, the taps are cleared at every quarter edge at which the datapath reset is seen, and they are released at
-``Qr``, the first quarter edge at or after ``R + 3``, where ``R`` is ``A + 2`` for ``rst_n`` or ``H + 2`` for the soft
-reset. ``port_ready`` rises at ``Qr + 1``. It is low whenever any of the partition's clock domains is in reset or its
-soft reset is set.
+For either reset, ``C`` is the edge at which a partition's datapath is cleared (``B + 3`` or ``H + 3``) and ``N`` the
+first edge of normal running after it (``A + 3`` or ``H' + 3``). ``port_ready`` falls at ``C``. The taps are cleared at
+every quarter edge from ``C + 1`` to ``N + 1`` and are released at ``Qr``, the first quarter edge at or after ``N + 2``,
+and ``port_ready`` rises at ``Qr + 1``. Two writes to SOFT_RESET are at least four core cycles apart (AXI4-Lite
+behaviour) and an ``rst_n`` pulse lasts at least 8, so ``N`` is at least ``C + 4``, a quarter edge lies between
+``C + 1`` and ``N``, and the taps are 0 in cycle ``N``.
 
 ``axi_rst_n`` resets the AXI4-Lite slave and every register field to its reset value, with the same three-edge timing
-counted in half edges. The partitions then run with the reset configuration (windows off, adaptation off, soft resets
-off). The taps, the history and any save or restore in progress are not affected. A transaction in progress is dropped
-without a response, and a tap write already passed to the port may still be applied.
+counted in half edges. It must stay low for at least three ``clk_half`` cycles. The partitions then run with the reset
+configuration (windows off, adaptation off, soft resets off). The taps, the history and any save or restore in progress
+are not affected. A transaction in progress is dropped without a response, and a tap write already passed to the port
+may still be applied. The reset sets ``LMS_DELAY`` to 0 at once, while ``ADAPT`` turns off only at a later quarter edge,
+so the updates made in between use an unspecified mix of old and new alignment.
 
-``rst_n`` must stay low for at least 8 core cycles after ``div_start`` has been sampled, so that every transfer
-register of the divided domains has loaded the reset. ``div_start`` is issued again only while ``rst_n`` is asserted.
+Every ``rst_n`` pulse must be at least 8 core cycles long, and at power-up it must last at least 8 core cycles after
+``div_start`` has been sampled, so that every synchronizer sees it and every transfer register of the divided domains
+loads it. ``div_start`` is issued again only while ``rst_n`` is asserted.
 
 Scan
 ----

@@ -219,12 +219,14 @@ soft reset of      core domain of partition ``p``, from      datapath of partiti
 port ``p``         ``cfg_soft_reset``                                                                  ``p``, SAVE_VALID
 =================  ========================================  ========================================  ========================================
 
-In a partition ``rst_n`` passes a synchronizer of two flops, and one register then forms
-``reset = !sync | soft``, which drives the synchronous resets of the core-domain datapath. The half and quarter domains
-of the partition have no synchronizers. They take their reset from core-domain transfer registers that
-follow the crossing rule. The top's core domain has a synchronizer for ``rst_n``, and the top's ``clk_half``
-domain has one for ``axi_rst_n``. In shift mode the synchronizer outputs are held inactive, so that shifting does not
-reset the design.
+In a partition ``rst_n`` passes a synchronizer of two flops, and one register then forms ``reset = !sync | soft``, which
+drives the synchronous resets of the core-domain datapath. The half and quarter domains of the partition have no
+synchronizers. They take their reset from core-domain transfer registers that follow the crossing rule. The half
+domain's register loads at every core edge that is not a half edge. The quarter domain's register loads a released reset
+only at the core edge two after a quarter edge, and an asserted one also at the core edge before a quarter edge, so that
+the shortest soft reset, four core cycles, reaches a quarter edge before the core domain leaves reset (Interface,
+Resets). The top's core domain has a synchronizer for ``rst_n``, and the top's ``clk_half`` domain has one for
+``axi_rst_n``. In shift mode the synchronizer outputs are held inactive, so that shifting does not reset the design.
 
 Each partition drives ``port_ready`` from a register in its core domain. It is high only while the core, half and
 quarter domains are all out of reset and the soft reset is off. The AXI4-Lite side sees ``port_ready`` and the save
@@ -890,3 +892,64 @@ from its release 1.3 layout and keeps the ports, pins, pin order, outline, place
 goals allow no cell added, removed, moved or resized. The top's layout file is the release 1.3 file itself, so its
 physical kinds, each routing and via layer among them, stay by construction, and its table compares the ports,
 netlist, clock tree and logic with the release 1.3 netlist.
+
+Release 1.5
+-----------
+
+Release 1.5 lets the shortest soft reset clear the taps before the datapath leaves reset (Interface, Resets). The
+partition's transfer register ``reset_quarter`` loads an asserted reset also at the core edge before a quarter edge
+(Resets). Every code, latency and register of release 1.4 is kept.
+
+The change is made in the metal and via masks alone, with one release 1.3 spare cell. No cell is added, removed,
+moved or resized, and every base layer of release 1.3 stays. The RTL, model and testbench changes are patches in
+``eco/quarter_reset``, which make applies to a copy of the release 1.4 patched sources. In the RTL the load condition
+of ``reset_quarter`` becomes ``edge_phase[2] | (reset & edge_phase[3])``. The model takes a new AXI4-Lite request at
+the half edge at which a response is taken, as the slave does, and the testbench copy adds the ``quarter`` run and the
+``reset_soft_quarter`` run, which is ``reset_soft`` followed by the same checks.
+
+Gate change
+~~~~~~~~~~~
+
+The release 1.4 netlist loads ``reset_quarter`` through one AO32 cell, where ``q`` is the register's own output,
+``p2`` and ``p3`` are ``edge_phase[2]`` and ``edge_phase[3]``, and each true value comes from an inverter on the
+register's QN:
+
+=================  ===============================================  ==================================================
+register           release 1.4 input                                release 1.5 input
+=================  ===============================================  ==================================================
+``reset_quarter``  ``d = q & !p2 | p2 & reset``                     ``d = q & !p2 | s & reset``, ``s = p2 | p3 =
+                                                                    NAND(!p2, !p3)``
+=================  ===============================================  ==================================================
+
+This is the RTL's ``d = load ? reset : q`` with ``load = p2 | reset & p3``, without any assumption on the phase
+counter. The select pin of the AO32 moves from the ``p2`` net to a NAND2 of the two QN nets. The stage finds the
+registers by name, reads the AO32 and the polarity of each of its inputs from the netlist, and stops if one differs.
+It takes the nearest free NAND-function spare within the 20 um derived for release 1.3 whose use leaves no more
+registers beyond 20 um of a free spare of its own kind, so that the change takes nothing from the spare coverage. That
+is ``spare_c25_nand2_1`` (a NAND2x1), 13.82 um from the AO32. After the change 406 of the partition's 420 spares are
+free, and the distance of each kind is that of release 1.4.
+
+Layout change
+~~~~~~~~~~~~~
+
+The stage (``eco/quarter_reset/aec_port.tcl``) starts from the routed release 1.4 partition with its parasitics and
+changes and routes as the release 1.4 stage does. It touches 5 nets: the QN nets of ``edge_phase[2]`` and
+``edge_phase[3]``, which gain the NAND2's inputs, the ``p2`` net, which loses the AO32's pin, the tie net of cluster
+25 and the new select net. The partition's sign-off goal allows these 5 rerouted nets.
+
+The new select path is shorter than the ``p2`` path that it replaces, so the register's setup slack grows. The paths
+through ``edge_phase[3]``'s QN net, which is rerouted to the spare, lose most. The stage's own timer gives at SS:
+
+==========================================  ================  ================
+endpoints                                   release 1.4 (ps)  release 1.5 (ps)
+==========================================  ================  ================
+``reset_quarter``, setup                    159.5             313.2
+``reset_quarter``, hold at FF               107.8             79.4
+through ``edge_phase[3]``'s QN, setup       398.6             316.3
+through ``edge_phase[2]``'s QN, setup       195.4             187.2
+==========================================  ================  ================
+
+The top's own layout is that of release 1.3. Its GDS is merged again with the changed partition, and the top is
+signed off again with the partition's new views and sign-off report, as for release 1.4. The partition's frozen table
+starts from its release 1.4 layout and keeps the ports, pins, pin order, outline, placement, clock tree and base
+layers, and its goals allow no cell added, removed, moved or resized. The top's table is that of release 1.4.
