@@ -129,3 +129,14 @@ check of the spare distance, in 1,352 s (run ci26), with a tenth line::
 The partition sign-offs of the clean rebuild ms7 shared the machine during ci26.
 CI passed from a clean clone of commit d6c9fff, which records the clean rebuild ms7, on a quiet machine in 1,060 s
 (run ci27), with the same ten lines.
+
+From commit 21b7bf2 CI runs the lock, design and bench checks of both release 1.5 configurations on their patched
+sources, and the release 1.5 runs' cases: the ``quarter`` run on the release 1.4 RTL and both new runs with the
+simulator's seeds 2 to 9. The release 1.4 configurations keep their lock and design checks, and their bench runs in
+``make signoff``. CI passed from a clean clone of commit 21fef68, with an empty home folder, in 764 s (run ci28), with
+twelve lines, the release 1.4 line now naming its lock and design checks alone and two new ones::
+
+    ci: release 1.5 sign-off checks lock,design,bench of aec_port and aec_top passed on the patched sources
+    ci: release 1.5 quarter runs passed with seeds 2 3 4 5 6 7 8 9, and refused the release 1.4 rtl
+
+The sign-offs qp2 and qt1 shared the machine during ci28.

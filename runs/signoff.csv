@@ -53,6 +53,24 @@ aec_port_idle,setup_slack_ns,0.009433
 aec_port_idle,synth_cells,38234
 aec_port_idle,timed_endpoints,17302
 aec_port_idle,wire_length_um,257087
+aec_port_quarter,bench_cycles,3442
+aec_port_quarter,bench_ec_latency_cycles,6
+aec_port_quarter,bench_loop_latency_cycles,10
+aec_port_quarter,bench_symbols_per_cycle,4
+aec_port_quarter,bench_tx_latency_cycles,6
+aec_port_quarter,cell_area_um2,6307.53
+aec_port_quarter,core_area_um2,10125.5
+aec_port_quarter,die_area_um2,10574.2
+aec_port_quarter,excepted_endpoints,4
+aec_port_quarter,exceptions,8
+aec_port_quarter,hold_slack_ns,0.009828
+aec_port_quarter,max_delays_ns,1
+aec_port_quarter,period_ns,1
+aec_port_quarter,power_mw,15.3668
+aec_port_quarter,setup_slack_ns,0.009423
+aec_port_quarter,synth_cells,38102
+aec_port_quarter,timed_endpoints,17302
+aec_port_quarter,wire_length_um,257182
 aec_port_spare,bench_cycles,3442
 aec_port_spare,bench_ec_latency_cycles,6
 aec_port_spare,bench_loop_latency_cycles,10
@@ -150,6 +168,26 @@ aec_top_idle,setup_slack_ns,0
 aec_top_idle,synth_cells,6474
 aec_top_idle,timed_endpoints,14248
 aec_top_idle,wire_length_um,291974
+aec_top_quarter,bench_cycles,3442
+aec_top_quarter,bench_ec_latency_cycles,6
+aec_top_quarter,bench_loop_latency_cycles,10
+aec_top_quarter,bench_symbols_per_cycle,4
+aec_top_quarter,bench_tx_latency_cycles,6
+aec_top_quarter,cell_area_um2,2401.69
+aec_top_quarter,code_latency_difference,0
+aec_top_quarter,core_area_um2,73957.1
+aec_top_quarter,die_area_um2,75436.6
+aec_top_quarter,excepted_endpoints,120
+aec_top_quarter,exceptions,10
+aec_top_quarter,hold_slack_ns,0.009134
+aec_top_quarter,max_delays_ns,1
+aec_top_quarter,multicycles,3
+aec_top_quarter,period_ns,1
+aec_top_quarter,power_mw,220.87
+aec_top_quarter,setup_slack_ns,0
+aec_top_quarter,synth_cells,6474
+aec_top_quarter,timed_endpoints,14248
+aec_top_quarter,wire_length_um,291974
 aec_top_spare,bench_cycles,3442
 aec_top_spare,bench_ec_latency_cycles,6
 aec_top_spare,bench_loop_latency_cycles,10

@@ -151,3 +151,16 @@ reports-quarter:
 	$(MAKE) -k reports report-cases $(QUARTER_REPORT_VARS)
 
 .PHONY: reports-quarter
+
+# the partition around the change, the used spare and the AO32 marked and the touched nets highlighted
+QUARTER_AREA := 25 25 95 85
+
+quarter-picture: $(PORT_QUARTER_DIR)/final.def scripts/layout_image.tcl
+	mkdir -p $(PICTURE_DIR)
+	MARK="$$(sed -n 's/^\(spare\|gate\): \([^ ]*\) .*/\2/p' $(PORT_QUARTER_DIR)/eco.log | tr '\n' ' ')" \
+	  MARK_LABEL='^spare_c([0-9]+)_' NET_MARK="$$(sed -n 's/^wire: \([^ ]*\) .*/\1/p' $(PORT_QUARTER_DIR)/eco.log | tr '\n' ' ')" \
+	  AREA="$(QUARTER_AREA)" FLAVOURS="$(ALL_FLAVOURS)" \
+	  $(call picture,$(PORT_QUARTER_DIR)/final.def,$(PICTURE_DIR)/$(PORT)_quarter.png,0.1,,1)
+	rm -f $(PICTURE_DIR)/$(PORT)_quarter.png.log
+
+.PHONY: quarter-picture
