@@ -139,4 +139,6 @@ twelve lines, the release 1.4 line now naming its lock and design checks alone a
     ci: release 1.5 sign-off checks lock,design,bench of aec_port and aec_top passed on the patched sources
     ci: release 1.5 quarter runs passed with seeds 2 3 4 5 6 7 8 9, and refused the release 1.4 rtl
 
-The sign-offs qp2 and qt1 shared the machine during ci28.
+The sign-offs qp2 and qt1 shared the machine during ci28. CI passed from a clean clone of commit 253c057, which
+records release 1.5, in 762 s (run ci29), with the same twelve lines, beside the layout stages of the clean rebuild
+ms8.

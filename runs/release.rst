@@ -217,3 +217,44 @@ The checks added after commit 01e0c04 (the idle faults and seeds, the supply che
 check of the distance) did not run in ms7. They ran on the working build as runs if1, is1, rb1, sd2 and sd3, and in
 CI run ci26.
 
+
+Clean rebuild of release 1.5 (run ms8)
+--------------------------------------
+
+``make signoff REPORT_RUN=ms8 HANDOFF_RUN=ms8`` ran in a clean clone of commit 253c057, beside the project's usual
+place, with an empty build folder, and ended after 8,397 s. CI run ci29 shared the machine for its first 13 minutes. It
+rebuilt release 1.0 from the RTL to GDS at both levels, the clamp ECO of release 1.1, the flavour swap of release 1.2,
+the spare cells of release 1.3, the idle code of release 1.4 and the quarter reset of release 1.5, and then ran the
+sign-off on all twelve configurations, the distance check, the stages' cases, the benches with their cases and
+seeds, the project's reports on the release 1.5 layouts and the hand-off::
+
+    SIGNOFF PASS aec_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_idle: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_port_quarter: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF OPEN aec_top_vt (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_idle: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS aec_top_quarter: 31 passed; not applicable: antenna, rebuilt, faults
+    spare distance aec_port: 4402 registers, 35 clusters, 420 spares, 14 used, 74 ties, figure 20 um
+    fail: 33 registers of aec_port beyond 20 um of a spare AOI22x1, the furthest u_symbols.history[24]$_DFF_P_ at 24.38 um
+    fail: 46 registers of aec_port beyond 20 um of a spare OAI21x1, the furthest u_codes.tx_code[2]$_DFF_P_ at 24.27 um
+    fail: 1 registers of aec_top beyond 20 um of a spare XOR2x1, the furthest port_logic[0].u_tap_saver.result_data[0]$_DFFE_PP_ at 21.74 um
+    changed slack: 3 endpoints, 6 modes and corners, largest setup loss 0.0 ps, largest hold loss 37.9 ps
+    flat timing func SS, aec_top with 4 partitions: worst setup 0.0 ps, worst hold 25.4 ps, between registers 0.0 and 25.4 ps, at ports 12.2 and 87.1 ps
+    manifest: 37 files, release 1.5, run ms8, commit 253c057
+
+Every DEF, netlist, SPEF and GDS of both levels for the six releases, and the partition's LEF and Liberty views, 63
+files in all, equals that of the working build that runs qp2, qt1, qp3, qr1 and qh1 judged, byte for byte, and the 37
+hand-off files equal those of run qh1; only the manifest differs, in its run and commit. Every lock and record check
+of the twelve configurations passed, the frozen checks of release 1.5 passed 7 of 7 items (``aec_port_quarter``) and 4
+of 4 (``aec_top_quarter``), and the top's levels checks passed. The one open sign-off item is still ``aec_top_vt``'s
+leakage goal, listed in ``signoff/pending``. The stages' cases of releases 1.3 to 1.5, the distance cases, the
+benches of releases 1.4 and 1.5 with their cases, seeds and faults, the reports with their bad cases and the hand-off
+with its cases passed. Make exited with status 2 only because the distance check judges both levels' pending misses,
+as it must. The tables ``runs/cross_clock.rst``, ``runs/flat_timing.rst`` and ``runs/insertion.rst`` now name run
+ms8, with the same figures as run qr1.

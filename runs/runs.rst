@@ -138,9 +138,11 @@ qp1       21b7bf2*    aec_port     quarter sign-off, layout checks  +9.423     0
 qp2       21b7bf2     aec_port     quarter sign-off: SIGNOFF PASS   +9.423     0           +9.8    -             0      6,308 um2
 ci28      21fef68     both         the whole CI from a clean clone  -          -           -       -             -      -
 qt1       21fef68*    aec_top      quarter sign-off: SIGNOFF PASS   0          0           +9.1    -             0      75,437 um2
-qp3       21fef68*    aec_port     quarter sign-off again, recorded +9.423     0           +9.8    -             0      6,308 um2
+qp3       21fef68*    aec_port     quarter sign-off again: PASS     +9.423     0           +9.8    -             0      6,308 um2
 qr1       21fef68*    both         reports on the 1.5 layouts       -          -           -       -             -      -
 qh1       21fef68*    both         hand-off of release 1.5          -          -           -       -             -      -
+ci29      253c057     both         the whole CI from a clean clone  -          -           -       -             -      -
+ms8       253c057     both         make signoff, 1.0 to 1.5         0          0           +9.1    -             0      75,437 um2
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1, the idle stage runs and the swap runs the worst slack is shown in parentheses; WNS counts only negative
@@ -167,7 +169,7 @@ Records:
 - ``vt_swap.rst``: vc1 and vc2, the swap's count by change; ``spare.rst``: ss1, ss2, sp1 to sp3, st1, st2, sps1 and sps2, release 1.3; ``release.rst``: ms6; ``ci.rst``:
   ci16 to ci20
 - ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2, ir1, ih1, if1, is1, sd2 and rb1, release 1.4; ``release.rst``: ms7 and sd3; ``ci.rst``: ci21 to ci27
-- ``quarter_reset.rst``: rb2, qe1 to qe3, qb1, qb2, qc1, qd1, qp1 to qp3, qt1, qr1 and qh1, release 1.5; ``ci.rst``: ci28
+- ``quarter_reset.rst``: rb2, qe1 to qe3, qb1, qb2, qc1, qd1, qp1 to qp3, qt1, qr1 and qh1, release 1.5; ``release.rst``: ms8; ``ci.rst``: ci28 and ci29
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 
