@@ -92,9 +92,9 @@ proc uncovered {spares limit} {
   return $count
 }
 
-# Release 1.4 left some registers beyond the limit from a free AOI22, OAI21 or INVx1. Of the free spares of a function
-# within the limit of the gate, the nearest is taken that leaves no further register beyond the limit from a free spare
-# of its own kind, so that the change takes nothing from the coverage of later changes.
+# Release 1.4 left some registers beyond the limit from a free AOI22 or OAI21. Of the free spares of a function within
+# the limit of the gate, the nearest is taken that leaves no further register beyond the limit from a free spare of its
+# own kind, so that the change takes nothing from the coverage of later changes.
 proc take_covered {function point limit label} {
   set near {}
   set candidates {}
