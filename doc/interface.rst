@@ -234,11 +234,11 @@ at quarter edge ``Q0 + 8k``, where ``Q0`` is the first quarter edge at or after 
 that tap's LMS update as for a tap write. BUSY is cleared at core edge ``Q0 + 8(TAPS - 1) + 2``.
 
 When ``port_ready`` falls during a save or restore, the operation stops. BUSY is cleared at the core edge after
-``port_ready`` falls (at ``B + 3`` under ``rst_n``), and the remaining taps are neither read nor written. A save
-completes only if ``port_ready`` is still high in the cycle before its end edge. A stopped save leaves SAVE_VALID at 0.
-SAVE_VALID is also cleared by ``rst_n``, but not by the port's soft reset. PARITY_ERROR is sticky until a SAVE_CTRL
-write of 4 or ``rst_n``. BUSY, SAVE_VALID and PARITY_ERROR belong to the datapath side and are not changed by
-``axi_rst_n``.
+``port_ready`` falls, or at ``B + 3`` under ``rst_n``, which resets the save logic. The remaining taps are neither read
+nor written. A save completes only if ``port_ready`` is still high in the cycle before its end edge. A stopped save
+leaves SAVE_VALID at 0. SAVE_VALID is also cleared by ``rst_n``, but not by the port's soft reset. PARITY_ERROR is
+sticky until a SAVE_CTRL write of 4 or ``rst_n``. BUSY, SAVE_VALID and PARITY_ERROR belong to the datapath side and are
+not changed by ``axi_rst_n``.
 
 Resets
 ------

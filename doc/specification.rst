@@ -228,8 +228,8 @@ the shortest soft reset, four core cycles, reaches a quarter edge before the cor
 Resets). The top's core domain has a synchronizer for ``rst_n``, and the top's ``clk_half`` domain has one for
 ``axi_rst_n``. In shift mode the synchronizer outputs are held inactive, so that shifting does not reset the design.
 
-Each partition drives ``port_ready`` from a register in its core domain. It is high only while the core, half and
-quarter domains are all out of reset and the soft reset is off. The AXI4-Lite side sees ``port_ready`` and the save
+Each partition drives ``port_ready`` from a register in its core domain. It falls at ``C``, the edge at which the
+datapath is cleared, and rises at ``Qr + 1`` (Interface, Resets). The AXI4-Lite side sees ``port_ready`` and the save
 status through transfer registers that load only at core edges that are not half edges.
 
 No port accepts a transfer while the logic behind it is in reset:
