@@ -142,3 +142,8 @@ twelve lines, the release 1.4 line now naming its lock and design checks alone a
 The sign-offs qp2 and qt1 shared the machine during ci28. CI passed from a clean clone of commit 253c057, which
 records release 1.5, in 762 s (run ci29), with the same twelve lines, beside the layout stages of the clean rebuild
 ms8.
+
+CI passed from a clean clone of commit b9f238d, which records ms8 and ci29, on a quiet machine in 708 s (run ci30), and
+from a clean clone of commit cf8df4b, which mends a comment of the quarter stage, with an empty home folder in 679 s
+(run ci31). CI passed from a clean clone of commit d27b280, which changes two reset sentences of the documents, with an
+empty home folder in 811 s (run ci32). Each gave the same twelve lines.
