@@ -318,4 +318,4 @@ Not checked
 - On the new machine the release 1.4 partition's sign-off ran again for its slack check only, whose figures
   ``quarter-slack`` reads; its other checks were not run again.
 - The mutants' survivors are of the kinds that ``runs/function.rst`` lists, the ``clk_half`` reset transfer register
-  inverted among them, which stays unexplained.
+  inverted among them, whose cause ``runs/function.rst`` gives (probe mh1).

@@ -120,7 +120,7 @@ ci24      8d9b83a     both         the whole CI from a clean clone  -          -
 ci25      01e0c04     both         the whole CI from a clean clone  -          -           -       -             -      -
 if1       7ee10ad*    aec_top      idle checks: 10 faults refused   -          -           -       -             -      -
 is1       7ee10ad*    aec_top      idle runs, seeds 2 to 9: pass    -          -           -       -             -      -
-sd2       2761f25*    both         distance check: open spare input -          -           -       -             -      -
+sd2       2761f25*    both         distance check, open input       -          -           -       -             -      -
 rb1       fad72ad*    both         stages again: same bytes         -          -           -       -             -      -
 ci26      652bf06     both         the whole CI from a clean clone  -          -           -       -             -      -
 ms7       01e0c04     both         make signoff, 1.0 to 1.4         0          0           +9.1    -             0      75,437 um2
@@ -143,6 +143,10 @@ qr1       21fef68*    both         reports on the 1.5 layouts       -          -
 qh1       21fef68*    both         hand-off of release 1.5          -          -           -       -             -      -
 ci29      253c057     both         the whole CI from a clean clone  -          -           -       -             -      -
 ms8       253c057     both         make signoff, 1.0 to 1.5         0          0           +9.1    -             0      75,437 um2
+ci30      b9f238d     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci31      cf8df4b     both         the whole CI from a clean clone  -          -           -       -             -      -
+ci32      d27b280     both         the whole CI from a clean clone  -          -           -       -             -      -
+mh1       d8e2362     aec_top      half reset mutant by hand        -          -           -       -             -      -
 ========  ==========  ===========  ===============================  =========  ==========  ======  ============  =====  ===============
 
 For p1, e1, the idle stage runs and the swap runs the worst slack is shown in parentheses; WNS counts only negative
@@ -170,6 +174,7 @@ Records:
   ci16 to ci20
 - ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2, ir1, ih1, if1, is1, sd2 and rb1, release 1.4; ``release.rst``: ms7 and sd3; ``ci.rst``: ci21 to ci27
 - ``quarter_reset.rst``: rb2, qe1 to qe3, qb1, qb2, qc1, qd1, qp1 to qp3, qt1, qr1 and qh1, release 1.5; ``release.rst``: ms8; ``ci.rst``: ci28 and ci29
+- ``ci.rst``: ci30 to ci32; ``function.rst``: mh1, the ``clk_half`` reset mutant's cause
 - ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
   layouts
 
