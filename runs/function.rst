@@ -62,10 +62,10 @@ Survivors that remain, each listed as a weakness of the bench:
 - the AXI read response code while no response is valid, which the interface leaves open
 - the reset transfer register of the ``clk_half`` domain with its next value inverted. The mutation inverts the
   register's input in the cycles where it holds as well as where it loads, so the register toggles, and at every half
-  edge it takes the reset value that the true register holds. In zero-delay simulation the ``clk_half`` registers take
-  the value that a core register took at the same edge (Specification, Clocks, Crossing rule), so no port shows the
-  change; with clock latency they would take the inverted value. The RTL's assertion that this register holds at half
-  edges fails on it, but the sign-off's mutation check simulates a synthesized netlist, which keeps no assertion. Probe
-  mh1 (release 1.5 sources of commit d8e2362, the mutation written by hand into a copy of ``port_clocks.sv``) ran the
-  ``workload`` and ``reset_soft_quarter`` runs in the four-state simulator: each ended with 0 mismatches and
-  BENCH PASS, the assertion failed in each, and the simulator exited with an error. The probe is not kept as a check.
+  edge it takes the reset value that the true register holds. The ``clk_half`` registers read it at that edge in
+  zero-delay simulation (Specification, Clocks, Crossing rule), so no port shows the change. The RTL's assertion that
+  this register holds at half edges fails on it, but the sign-off's mutation check simulates a synthesized netlist,
+  which keeps no assertion. Probe mh1 (release 1.5 sources of commit d8e2362, the mutation written by hand into a copy
+  of ``port_clocks.sv``) ran the ``workload`` and ``reset_soft_quarter`` runs in the four-state simulator: each ended
+  with 0 mismatches and BENCH PASS, the assertion failed in each, and the simulator exited with an error. The probe is
+  not kept as a check.

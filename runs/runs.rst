@@ -175,8 +175,8 @@ Records:
 - ``tx_idle.rst``: ie1 to ie4, ic1, sd1, ip1 to ip3, it1, it2, ir1, ih1, if1, is1, sd2 and rb1, release 1.4; ``release.rst``: ms7 and sd3; ``ci.rst``: ci21 to ci27
 - ``quarter_reset.rst``: rb2, qe1 to qe3, qb1, qb2, qc1, qd1, qp1 to qp3, qt1, qr1 and qh1, release 1.5; ``release.rst``: ms8; ``ci.rst``: ci28 and ci29
 - ``ci.rst``: ci30 to ci32; ``function.rst``: mh1, the ``clk_half`` reset mutant's cause
-- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` now hold the tables of run vr1, on the release 1.2
-  layouts
+- ``cross_clock.rst``, ``insertion.rst``, ``flat_timing.rst`` hold the tables of the last reports run, ms8, on the
+  release 1.5 layouts
 
 The layout pictures ``aec_top_place.png`` and ``aec_port_place.png`` are drawn from the placed DEF files of runs t2 and
 p1, and ``aec_top_final.png`` and ``aec_port_final.png`` from the final DEF files of runs r2 and r1, by
